@@ -1,0 +1,238 @@
+.. ============================================================================
+.. interface.rst              Ferrara-CCE ports and registers
+.. ============================================================================
+
+========================================
+Ferrara-CCE Interface Specification
+========================================
+
+1. Ports
+========
+
+Every input except the clocks, resets and scan controls is captured in a
+register, and every output is driven by a register. The ports are listed in
+the table below.
+
+.. table:: Ports
+
+   ===============  ===  =====  ====  ==============================================
+   Port             Dir  Width  Edge  Meaning
+   ===============  ===  =====  ====  ==============================================
+   clk              in   1      west  core clock, 900 MHz
+   rst_n            in   1      west  core reset, active low, asynchronous assertion
+   ack_valid        in   1      west  ACK offered
+   ack_ready        out  1      west  ACK taken at this edge if valid
+   ack_flow         in   10     west  flow index
+   ack_seq          in   24     west  acknowledged sequence number
+   ack_snd_nxt      in   24     west  next sequence number to send
+   ack_hops         in   3      west  hop count, 0 to 5
+   ack_hop          in   320    west  five hop records
+   apb_pclk         in   1      west  APB clock, 200 MHz
+   apb_presetn      in   1      west  APB reset, active low, asynchronous assertion
+   apb_psel         in   1      west  APB select
+   apb_penable      in   1      west  APB enable
+   apb_pwrite       in   1      west  APB write
+   apb_paddr        in   12     west  APB byte address
+   apb_pwdata       in   32     west  APB write data
+   apb_prdata       out  32     west  APB read data
+   apb_pready       out  1      west  APB ready
+   apb_pslverr      out  1      west  APB error
+   scan_en          in   1      west  scan shift enable
+   scan_mode        in   1      west  test mode
+   scan_in          in   8      west  scan chain inputs
+   scan_out         out  8      west  scan chain outputs
+   upd_valid        out  1      east  rate update valid
+   upd_flow         out  10     east  flow index of the update
+   upd_window       out  24     east  window in bytes
+   ===============  ===  =====  ====  ==============================================
+
+Hop record i lies at ``ack_hop[64i+63:64i]`` with the fields below.
+
+.. table:: Hop record
+
+   =========  ========  ==============================
+   Bits       Field     Meaning
+   =========  ========  ==============================
+   63:60      speed     index of RATE_RECIP, QUEUE_RECIP
+   59:36      ts        timestamp in ns
+   35:16      bytes     bytes transmitted
+   15:0       queue     queue length in bytes
+   =========  ========  ==============================
+
+Records at and above the hop count are ignored, and may hold any value.
+
+2. ACK Bus
+==========
+
+An ACK is transferred at a rising edge of ``clk`` at which ``ack_valid`` and
+``ack_ready`` are both 1. ``ack_ready`` is never 1 in two consecutive cycles,
+so at most one ACK is taken every two cycles. A source may hold ``ack_valid``
+and the ACK stable until it is taken, or change them in any cycle, because
+only the values at the transfer edge count.
+
+``ack_ready`` is 0 while the core is in reset, during the sweep that follows
+it, until the configuration is loaded and for 16 cycles after that, while a
+commit is drained and loaded, and for one slot for each FLOW_CLEAR. It is 1
+in every other cycle of phase B, whether ``ack_valid`` is 1 or not.
+
+3. Rate-Update Bus
+==================
+
+For each ACK that is not dropped, ``upd_valid`` is 1 for exactly one cycle,
+with ``upd_flow`` and ``upd_window`` holding the flow and W of that ACK.
+There is no backpressure. Updates leave in the order in which their ACKs were
+taken. The update register is loaded at the 40th rising edge after the edge
+that took the ACK. ``upd_flow`` and ``upd_window`` are valid only while
+``upd_valid`` is 1.
+
+4. Flow State Rules
+===================
+
+The window of every update equals that of a model that processes the taken
+ACKs one at a time, in order, with the rules of the Ferrara-CCE Specification,
+section 4. This holds whatever the distance between two ACKs of one flow,
+including ACKs of one flow in consecutive slots and any pattern of empty slots
+between them. The cases where requests meet on one flow or one resource are
+settled below.
+
+.. table:: Outcomes where requests meet
+
+   ===============================================  ================================================
+   Case                                             Outcome
+   ===============================================  ================================================
+   two ACKs of one flow, any distance               the later one sees every result of the earlier
+   ACKs of one bank 19 and 20 slots apart           no access is lost, each sees the state in order
+   FLOW_CLEAR and an ACK of its flow taken before   that ACK is processed on the old state and sends
+   the clear's slot                                 its update. The clear then takes effect.
+   FLOW_CLEAR and ACKs of its flow taken after the  the first such ACK is the flow's first ACK
+   access ends
+   COMMIT and ACKs taken before the core stops      processed with the old configuration
+   accepting
+   COMMIT and ACKs taken after ``ack_ready`` rises  processed with the new configuration
+   again
+   two COMMITs                                      the second waits until the first has completed
+   configuration write during a load                waits until the load has completed
+   ===============================================  ================================================
+
+The core stops accepting ACKs within 8 ``clk`` cycles after it sees the commit
+request, which follows a COMMIT write by at most 3 ``pclk`` and 3 ``clk``
+cycles. Whether an ACK offered in that interval is taken before or after the
+load is free.
+
+5. APB Interface
+================
+
+5.1 Transfers
+-------------
+
+The APB port follows APB (AMBA 3) with 32-bit words. Every transfer has at
+least one wait state, because the response is driven by registers. Only the
+word address counts, so ``apb_paddr[1:0]`` is ignored. An error response
+(``apb_pslverr`` 1 with ``apb_pready``) writes nothing. Reads of write-only
+fields return 0.
+
+5.2 Register map
+----------------
+
+The registers are listed below. The reset values are those after an APB reset.
+
+.. table:: Register map
+
+   ========  ============  ====  ==========  =========================================
+   Address   Name          Type  Reset       Contents
+   ========  ============  ====  ==========  =========================================
+   0x000     CTRL          W     0           bit 0 COMMIT
+   0x004     STATUS        R     0           bit 0 core ready, bit 1 commit pending,
+                                             bit 2 clear pending
+   0x008     DROP_COUNT    R     0           dropped ACKs since the core reset
+   0x00C     FLOW_CLEAR    W     0           bits 9:0 flow index
+   0x010     BASE_RTT      RW    10000       bits 23:0, ns, not 0
+   0x014     TARGET_U      RW    3891        bits 15:0, Q4.12, not 0
+   0x018     ADD_STEP      RW    2000        bits 23:0, bytes
+   0x01C     STAGE_LIMIT   RW    5           bits 3:0
+   0x020     INIT_WINDOW   RW    250000      bits 23:0, bytes
+   0x040     RATE_RECIP    RW    0           16 words, bits 15:0, Q0.16,
+                                             entry k at 0x040 + 4k
+   0x080     QUEUE_RECIP   RW    0           16 words, bits 31:0, Q0.32,
+                                             entry k at 0x080 + 4k
+   ========  ============  ====  ==========  =========================================
+
+Unused bits read as 0 and are ignored on a write. A transfer to any other
+address, a write to a read-only register, a write of 0 to BASE_RTT or TARGET_U
+and a FLOW_CLEAR with a flow index of FLOWS or more give an error response.
+
+5.3 Configuration and COMMIT
+---------------------------
+
+The configuration registers (BASE_RTT to QUEUE_RECIP) take effect in the core
+only when they are loaded. A load happens at the end of every core reset and
+on every COMMIT. Writing CTRL with bit 0 set starts a commit: the core stops
+accepting ACKs, lets its pipeline drain, loads all configuration registers at
+once and accepts ACKs again. STATUS bit 1 is 1 from the write until the load
+has completed. A COMMIT write completes at once, unless a commit is already
+pending, in which case it waits until that commit has completed. Configuration
+writes wait (``apb_pready`` low) only while a load is in progress.
+
+A COMMIT written while core ready is 0 completes at once and starts nothing,
+because the load at the end of the core reset will take the values.
+
+5.4 FLOW_CLEAR
+--------------
+
+A write to FLOW_CLEAR returns the flow to the unseen state. The access ends
+(``apb_pready`` 1) once the clear has entered the core's pipeline, within one
+slot of the core seeing the request, plus the synchronizers in both
+directions. Every ACK of the flow taken after the access ends is treated as
+the flow's first. While a commit is being drained the clear waits for it. A
+FLOW_CLEAR written while core ready is 0, or pending when core ready falls,
+completes at once, because the sweep at the end of the core reset clears
+every flow.
+
+5.5 DROP_COUNT
+--------------
+
+DROP_COUNT counts the ACKs dropped for a flow index of FLOWS or more or a hop
+count above 5. It is a 32-bit count that wraps and is cleared by a core reset.
+The register is sampled from the core continuously through its own handshake,
+so a read returns a count at most 40 ``pclk`` cycles old.
+
+6. Resets
+=========
+
+The two resets are independent. Each is synchronized into its own domain and
+is active at the core or APB registers from the second rising edge of its
+clock after the reset pin falls until the second rising edge after it rises.
+
+.. table:: Effect of each reset alone
+
+   ==========================  =========================================================
+   Reset                       Effect
+   ==========================  =========================================================
+   ``rst_n`` alone             ACKs in flight are lost and their updates are not sent.
+                               ``upd_valid`` and ``ack_ready`` are 0 within 3 cycles.
+                               All flows become unseen. The sweep takes 256 slots, then
+                               the configuration registers are loaded, core ready rises
+                               and ``ack_ready`` follows 16 cycles later. DROP_COUNT is 0.
+                               The APB registers keep their values. A pending COMMIT or
+                               FLOW_CLEAR completes at once.
+   ``apb_presetn`` alone       The APB registers return to their reset values. An access
+                               in progress is abandoned. The core keeps its copy of the
+                               configuration and its flow state, and ACK traffic goes on.
+                               A commit in progress is abandoned, or completes with the
+                               values from before the reset. A FLOW_CLEAR in progress
+                               may or may not take effect.
+   ==========================  =========================================================
+
+While a domain is in reset its port takes nothing: ``ack_ready`` is 0, and
+``apb_pready`` is 0 so that an access started during the reset, or in the
+first cycle after it, ends only once the APB registers are out of reset.
+
+7. Scan
+=======
+
+In functional use ``scan_en`` and ``scan_mode`` must be 0. With ``scan_mode``
+1 the macros' chip enables are held low. With ``scan_en`` 1 every flip-flop
+shifts, ``scan_in[k]`` feeds chain k and ``scan_out[k]`` is its last stage.
+The chains invert, because the library's scan flip-flop has only an inverted
+output, so a pattern appears at ``scan_out`` inverted where a chain has an
+odd number of stages.
