@@ -126,7 +126,8 @@ load is free.
 -------------
 
 The APB port follows APB (AMBA 3) with 32-bit words. Every transfer has at
-least one wait state, because the response is driven by registers. Only the
+least two wait states, because the inputs are captured in registers and the
+response is driven by registers. Only the
 word address counts, so ``apb_paddr[1:0]`` is ignored. An error response
 (``apb_pslverr`` 1 with ``apb_pready``) writes nothing. Reads of write-only
 fields return 0.
@@ -202,6 +203,10 @@ so a read returns a count at most 40 ``pclk`` cycles old.
 The two resets are independent. Each is synchronized into its own domain and
 is active at the core or APB registers from the second rising edge of its
 clock after the reset pin falls until the second rising edge after it rises.
+The APB port stays in reset two ``pclk`` cycles longer, until its
+configuration registers have left reset (section 8.3 of the Ferrara-CCE
+Specification), so ``apb_pready`` stays 0 for at least the first four rising
+edges of ``pclk`` after ``apb_presetn`` rises.
 
 .. table:: Effect of each reset alone
 
