@@ -159,8 +159,10 @@ The registers are listed below. The reset values are those after an APB reset.
    ========  ============  ====  ==========  =========================================
 
 Unused bits read as 0 and are ignored on a write. A transfer to any other
-address, a write to a read-only register, a write of 0 to BASE_RTT or TARGET_U
-and a FLOW_CLEAR with a flow index of FLOWS or more give an error response.
+address, a write to a read-only register, a write to BASE_RTT or TARGET_U whose
+field is 0 and a FLOW_CLEAR with a flow index of FLOWS or more give an error
+response. After an APB reset DROP_COUNT reads 0 until its first sample from the
+core arrives.
 
 5.3 Configuration and COMMIT
 ---------------------------

@@ -77,7 +77,7 @@ block with the reference model bit for bit.
 QUEUE_RECIP is held in Q0.32 because 1 / (B x T) in Q0.16 is zero for any
 round trip above 2.6 us at 200G. With B = 25 bytes per ns and BASE_RTT = 10 us,
 QUEUE_RECIP is 2^32 / 250,000 = 17,179, and a standing queue of 60,000 bytes
-adds 983 (0.24) to u.
+adds 982 (0.24) to u.
 
 4. Window Computation
 =====================

@@ -1,0 +1,251 @@
+// ============================================================================
+// cce_hop_lane.v             Per-hop utilization lane
+// ============================================================================
+
+module cce_hop_lane (
+    input  wire         clk,
+    input  wire         core_rst,
+    input  wire         scan_en,
+    input  wire         phase,
+    input  wire         in_valid,
+    input  wire [63:0]  record,
+    input  wire [59:0]  prev_record,
+    input  wire [255:0] cfg_rate_recip,
+    input  wire [511:0] cfg_queue_recip,
+    output reg          out_valid,
+    output reg  [15:0]  u,
+    output reg  [23:0]  dt
+);
+
+    // ------------------------------------------------------------------------
+    // Cycle 4: differences, queue minimum, queue reciprocal
+    // ------------------------------------------------------------------------
+
+    wire [3:0]  speed;
+    wire [23:0] time_now;
+    wire [19:0] bytes_now;
+    wire [15:0] queue_now;
+    wire [23:0] time_before;
+    wire [19:0] bytes_before;
+    wire [15:0] queue_before;
+    wire        accept;
+
+    assign {speed, time_now, bytes_now, queue_now} = record;
+    assign {time_before, bytes_before, queue_before} = prev_record;
+
+    // A lane with no time difference carries no rate and is dropped here.
+    assign accept = in_valid & (time_now != time_before);
+
+    wire diff_clk;
+
+    cce_clock_gate u_diff_gate (
+        .clk         (clk),
+        .enable      (accept & ~phase),
+        .test_enable (scan_en),
+        .gated_clk   (diff_clk)
+    );
+
+    reg [23:0] time_delta;
+    reg [19:0] bytes_delta;
+    reg [15:0] queue_min;
+    reg [31:0] queue_recip;
+    reg [3:0]  speed_code;
+
+    always @(posedge diff_clk) begin
+        time_delta  <= time_now - time_before;
+        bytes_delta <= bytes_now - bytes_before;
+        queue_min   <= (queue_now < queue_before) ? queue_now : queue_before;
+        queue_recip <= cfg_queue_recip[32*speed +: 32];
+        speed_code  <= speed;
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot valid bits, cycles 5 to 16
+    // ------------------------------------------------------------------------
+
+    // Bit k holds the ACK during cycles 5+2k and 6+2k. They advance at the
+    // end of phase A cycles only.
+    reg [5:0] slot_valid;
+
+    always @(posedge clk) begin
+        if (core_rst)
+            slot_valid <= 6'b0;
+        else if (!phase)
+            slot_valid <= {slot_valid[4:0], accept};
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycles 5 to 16: rate divider
+    // ------------------------------------------------------------------------
+
+    wire        rate_valid;
+    wire [23:0] rate;
+    wire [23:0] rate_time;
+
+    cce_div #(
+        .DIVIDEND_WIDTH (36),
+        .DIVISOR_WIDTH  (24),
+        .QUOTIENT_WIDTH (24),
+        .FIRST_PHASE    (1)
+    ) u_rate_div (
+        .clk         (clk),
+        .core_rst    (core_rst),
+        .scan_en     (scan_en),
+        .phase       (phase),
+        .in_valid    (slot_valid[0]),
+        .dividend    ({bytes_delta, 16'h0000}),
+        .divisor     (time_delta),
+        .out_valid   (rate_valid),
+        .quotient    (rate),
+        .divisor_out (rate_time)
+    );
+
+    // ------------------------------------------------------------------------
+    // Cycles 5 and 6: queue term
+    // ------------------------------------------------------------------------
+
+    // One 16x16 multiplier serves both cycles. Cycle 5 (phase B) forms the
+    // low product and cycle 6 adds it to the high product, so
+    // qt = (qmin x high + low >> 16) >> 4.
+    wire [15:0] queue_factor;
+    wire [32:0] queue_addend;
+    wire [32:0] queue_product;
+    wire [15:0] queue_term;
+
+    reg  [15:0] queue_low;
+
+    assign queue_factor  = phase ? queue_recip[15:0] : queue_recip[31:16];
+    assign queue_addend  = phase ? 33'd0 : {17'd0, queue_low};
+    assign queue_product = queue_min * queue_factor + queue_addend;
+    assign queue_term    = (|queue_product[32:20]) ? 16'hFFFF : queue_product[19:4];
+
+    wire queue_low_clk;
+
+    cce_clock_gate u_queue_low_gate (
+        .clk         (clk),
+        .enable      (slot_valid[0] & phase),
+        .test_enable (scan_en),
+        .gated_clk   (queue_low_clk)
+    );
+
+    always @(posedge queue_low_clk) begin
+        queue_low <= queue_product[31:16];
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycles 7 to 16: queue term and speed delay line
+    // ------------------------------------------------------------------------
+
+    // The term waits here for the rate, one register per slot. The rate
+    // reciprocal is selected from the carried speed code at the last step.
+    wire [79:0] queue_chain;
+    wire [19:0] speed_chain;
+
+    reg  [15:0] queue_final;
+    reg  [15:0] rate_recip;
+
+    genvar step;
+    generate
+        for (step = 0; step < 5; step = step + 1) begin : delay
+            wire        delay_clk;
+            wire [15:0] queue_in;
+            wire [3:0]  speed_in;
+
+            reg  [15:0] queue_held;
+            reg  [3:0]  speed_held;
+
+            if (step == 0) begin : head
+                assign queue_in = queue_term;
+                assign speed_in = speed_code;
+            end else begin : body
+                assign queue_in = queue_chain[16*step-1 -: 16];
+                assign speed_in = speed_chain[4*step-1 -: 4];
+            end
+
+            cce_clock_gate u_delay_gate (
+                .clk         (clk),
+                .enable      (slot_valid[step] & ~phase),
+                .test_enable (scan_en),
+                .gated_clk   (delay_clk)
+            );
+
+            always @(posedge delay_clk) begin
+                queue_held <= queue_in;
+                speed_held <= speed_in;
+            end
+
+            assign queue_chain[16*step +: 16] = queue_held;
+            assign speed_chain[4*step +: 4]   = speed_held;
+        end
+    endgenerate
+
+    wire final_clk;
+
+    cce_clock_gate u_final_gate (
+        .clk         (clk),
+        .enable      (slot_valid[5] & ~phase),
+        .test_enable (scan_en),
+        .gated_clk   (final_clk)
+    );
+
+    always @(posedge final_clk) begin
+        queue_final <= queue_chain[79:64];
+        rate_recip  <= cfg_rate_recip[16*speed_chain[19:16] +: 16];
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 17: rate term
+    // ------------------------------------------------------------------------
+
+    wire [39:0] rate_product;
+    wire        rate_clk;
+
+    reg  [15:0] rate_term;
+
+    assign rate_product = rate * rate_recip;
+
+    cce_clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_valid),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+    );
+
+    always @(posedge rate_clk) begin
+        rate_term <= (|rate_product[39:36]) ? 16'hFFFF : rate_product[35:20];
+        dt        <= rate_time;
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 18: saturating sum
+    // ------------------------------------------------------------------------
+
+    wire [16:0] sum;
+    wire        sum_clk;
+
+    reg         sum_valid;
+
+    assign sum = rate_term + queue_final;
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            sum_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            sum_valid <= rate_valid;
+            out_valid <= sum_valid;
+        end
+    end
+
+    cce_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
+        u <= sum[16] ? 16'hFFFF : sum[15:0];
+    end
+
+endmodule
