@@ -184,8 +184,9 @@ because the load at the end of the core reset will take the values.
 
 A write to FLOW_CLEAR returns the flow to the unseen state. The access ends
 (``apb_pready`` 1) once the clear has entered the core's pipeline, within one
-slot of the core seeing the request, plus the synchronizers in both
-directions. Every ACK of the flow taken after the access ends is treated as
+slot of the core seeing the request while it accepts ACKs, plus the
+synchronizers in both directions. A request seen in the 16 cycles before
+``ack_ready`` first rises waits for that. Every ACK of the flow taken after the access ends is treated as
 the flow's first. While a commit is being drained the clear waits for it. A
 FLOW_CLEAR written while core ready is 0, or pending when core ready falls,
 completes at once, because the sweep at the end of the core reset clears

@@ -200,13 +200,16 @@ class Core:
         if flow < FLOWS:
             self.flows[flow].seen = False
 
+    def rate(self, db, dt):
+        return min((db << 16) // dt, RATE_MAX) if dt else RATE_MAX
+
     def lane(self, record, stored):
         speed, ts, nbytes, queue = record
         ts_prev, bytes_prev, queue_prev = stored
         dt = (ts - ts_prev) & MASK_TS
         db = (nbytes - bytes_prev) & MASK_BYTES
         qmin = min(queue, queue_prev)
-        rate = min((db << 16) // dt, RATE_MAX) if dt else RATE_MAX
+        rate = self.rate(db, dt)
         rate_term = min((rate * self.config.rate_recip[speed]) >> 20, U_MAX)
         queue_term = min((qmin * self.config.queue_recip[speed]) >> 20, U_MAX)
         return dt, min(rate_term + queue_term, U_MAX)
