@@ -101,25 +101,25 @@ module cce_hop_lane (
     );
 
     // ------------------------------------------------------------------------
-    // Cycles 5 and 6: queue term
+    // Cycles 5 and 6: queue product
     // ------------------------------------------------------------------------
 
     // One 16x16 multiplier serves both cycles. Cycle 5 (phase B) forms the
-    // low product and cycle 6 adds it to the high product, so
-    // qt = (qmin x high + low >> 16) >> 4.
+    // low product and cycle 6 adds its upper half to the high product, which
+    // gives (qmin x QUEUE_RECIP) >> 16.
     wire [15:0] queue_factor;
     wire [32:0] queue_addend;
     wire [32:0] queue_product;
-    wire [15:0] queue_term;
+    wire        queue_low_clk;
+    wire        queue_scaled_clk;
 
     reg  [15:0] queue_low;
+    reg  [28:0] queue_scaled;
+    reg  [3:0]  speed_scaled;
 
     assign queue_factor  = phase ? queue_recip[15:0] : queue_recip[31:16];
     assign queue_addend  = phase ? 33'd0 : {17'd0, queue_low};
     assign queue_product = queue_min * queue_factor + queue_addend;
-    assign queue_term    = (|queue_product[32:20]) ? 16'hFFFF : queue_product[19:4];
-
-    wire queue_low_clk;
 
     cce_clock_gate u_queue_low_gate (
         .clk         (clk),
@@ -132,21 +132,35 @@ module cce_hop_lane (
         queue_low <= queue_product[31:16];
     end
 
+    cce_clock_gate u_queue_scaled_gate (
+        .clk         (clk),
+        .enable      (slot_valid[0] & ~phase),
+        .test_enable (scan_en),
+        .gated_clk   (queue_scaled_clk)
+    );
+
+    always @(posedge queue_scaled_clk) begin
+        queue_scaled <= queue_product[32:4];
+        speed_scaled <= speed_code;
+    end
+
     // ------------------------------------------------------------------------
-    // Cycles 7 to 16: queue term and speed delay line
+    // Cycles 7 to 16: queue term delay line
     // ------------------------------------------------------------------------
 
-    // The term waits here for the rate, one register per slot. The rate
-    // reciprocal is selected from the carried speed code at the last step.
-    wire [79:0] queue_chain;
-    wire [19:0] speed_chain;
+    // The saturation of qt is left to cycles 7 and 8 to keep it out of the
+    // multiplier cycle. The term then waits for the rate, one register per
+    // slot, and the rate reciprocal is selected from the carried speed code
+    // at the last step.
+    wire [15:0] queue_term;
+    wire [63:0] queue_chain;
+    wire [15:0] speed_chain;
 
-    reg  [15:0] queue_final;
-    reg  [15:0] rate_recip;
+    assign queue_term = (|queue_scaled[28:16]) ? 16'hFFFF : queue_scaled[15:0];
 
     genvar step;
     generate
-        for (step = 0; step < 5; step = step + 1) begin : delay
+        for (step = 0; step < 4; step = step + 1) begin : delay
             wire        delay_clk;
             wire [15:0] queue_in;
             wire [3:0]  speed_in;
@@ -156,7 +170,7 @@ module cce_hop_lane (
 
             if (step == 0) begin : head
                 assign queue_in = queue_term;
-                assign speed_in = speed_code;
+                assign speed_in = speed_scaled;
             end else begin : body
                 assign queue_in = queue_chain[16*step-1 -: 16];
                 assign speed_in = speed_chain[4*step-1 -: 4];
@@ -164,7 +178,7 @@ module cce_hop_lane (
 
             cce_clock_gate u_delay_gate (
                 .clk         (clk),
-                .enable      (slot_valid[step] & ~phase),
+                .enable      (slot_valid[step+1] & ~phase),
                 .test_enable (scan_en),
                 .gated_clk   (delay_clk)
             );
@@ -181,6 +195,9 @@ module cce_hop_lane (
 
     wire final_clk;
 
+    reg  [15:0] queue_final;
+    reg  [15:0] rate_recip;
+
     cce_clock_gate u_final_gate (
         .clk         (clk),
         .enable      (slot_valid[5] & ~phase),
@@ -189,18 +206,18 @@ module cce_hop_lane (
     );
 
     always @(posedge final_clk) begin
-        queue_final <= queue_chain[79:64];
-        rate_recip  <= cfg_rate_recip[16*speed_chain[19:16] +: 16];
+        queue_final <= queue_chain[63:48];
+        rate_recip  <= cfg_rate_recip[16*speed_chain[15:12] +: 16];
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 17: rate term
+    // Cycle 17: rate product
     // ------------------------------------------------------------------------
 
     wire [39:0] rate_product;
     wire        rate_clk;
 
-    reg  [15:0] rate_term;
+    reg  [19:0] rate_scaled;
 
     assign rate_product = rate * rate_recip;
 
@@ -212,20 +229,22 @@ module cce_hop_lane (
     );
 
     always @(posedge rate_clk) begin
-        rate_term <= (|rate_product[39:36]) ? 16'hFFFF : rate_product[35:20];
-        dt        <= rate_time;
+        rate_scaled <= rate_product[39:20];
+        dt          <= rate_time;
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 18: saturating sum
+    // Cycle 18: rate term and saturating sum
     // ------------------------------------------------------------------------
 
+    wire [15:0] rate_term;
     wire [16:0] sum;
     wire        sum_clk;
 
     reg         sum_valid;
 
-    assign sum = rate_term + queue_final;
+    assign rate_term = (|rate_scaled[19:16]) ? 16'hFFFF : rate_scaled[15:0];
+    assign sum       = rate_term + queue_final;
 
     always @(posedge clk) begin
         if (core_rst) begin
