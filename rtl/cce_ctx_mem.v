@@ -143,21 +143,33 @@ module cce_ctx_mem #(
         .gated_clk   (data_ab_clk)
     );
 
+    // Local copy of the slot phase
+    // It selects the write data of A and B, about 250 loads, so the unit
+    // keeps its own toggle, reset with the core.
+    reg local_phase;
+
+    always @(posedge clk) begin
+        if (core_rst)
+            local_phase <= 1'b0;
+        else
+            local_phase <= ~local_phase;
+    end
+
     // The A and B address of the read in cycle 2 is kept for the write in
     // cycle 3.
     always @(posedge data_ab_clk) begin
-        if (phase) begin
+        if (local_phase) begin
             address_ab <= address;
         end else begin
             address_ab <= sweep_address;
         end
-        if (~phase | clear_valid) begin
+        if (~local_phase | clear_valid) begin
             data_a <= 128'd0;
         end else begin
             data_a <= {4'd0, ack_hops, 1'b1,
                        ack_hop[123:64], ack_hop[59:0]};
         end
-        if (~phase) begin
+        if (~local_phase) begin
             data_b <= 128'd0;
         end else begin
             data_b <= {8'd0, ack_hop[251:192], ack_hop[187:128]};

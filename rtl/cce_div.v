@@ -137,19 +137,33 @@ module cce_div #(
 
             wire                   gated_clk;
             wire                   load;
+            wire                   local_first;
             wire [STATE_WIDTH-1:0] upstream;
             wire [STATE_WIDTH-1:0] step_in;
             reg  [STATE_WIDTH-1:0] state;
             reg                    valid;
+            reg                    local_phase;
 
-            assign upstream = stage_state[(index-1)*STATE_WIDTH +: STATE_WIDTH];
+            // Local copy of the slot phase
+            // The phase selects the input of every state bit, so each stage
+            // keeps its own toggle, reset with the core, to avoid one net
+            // with thousands of loads across the lanes.
+            always @(posedge clk) begin
+                if (core_rst)
+                    local_phase <= 1'b0;
+                else
+                    local_phase <= ~local_phase;
+            end
+
+            assign local_first = (local_phase == FIRST);
+            assign upstream    = stage_state[(index-1)*STATE_WIDTH +: STATE_WIDTH];
 
             if (TWO_STEPS) begin : both_halves
-                assign step_in = first_half ? upstream : state;
-                assign load    = first_half ? stage_valid[index-1] : valid;
+                assign step_in = local_first ? upstream : state;
+                assign load    = local_first ? stage_valid[index-1] : valid;
             end else begin : first_only
                 assign step_in = upstream;
-                assign load    = first_half & stage_valid[index-1];
+                assign load    = local_first & stage_valid[index-1];
             end
 
             cce_clock_gate u_clock_gate (

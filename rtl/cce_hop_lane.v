@@ -101,55 +101,79 @@ module cce_hop_lane (
     );
 
     // ------------------------------------------------------------------------
-    // Cycles 5 and 6: queue product
+    // Cycles 5 to 7: queue product
     // ------------------------------------------------------------------------
 
-    // One 16x16 multiplier serves both cycles. Cycle 5 (phase B) forms the
-    // low product and cycle 6 adds its upper half to the high product, which
-    // gives (qmin x QUEUE_RECIP) >> 16.
-    wire [15:0] queue_factor;
-    wire [32:0] queue_addend;
-    wire [32:0] queue_product;
+    // Cycle 5 forms the low product and cycle 6 the high product, each on a
+    // multiplier of its own, and cycle 7 adds them, which gives
+    // (qmin x QUEUE_RECIP) >> 16. The cycle 4 registers hold until the end of
+    // cycle 6 because the next ACK is at least one slot behind.
     wire        queue_low_clk;
+    wire        queue_high_clk;
     wire        queue_scaled_clk;
+    wire [31:0] queue_low_product;
+    wire [32:0] queue_sum;
 
+    reg         lane_phase;
     reg  [15:0] queue_low;
+    reg  [31:0] queue_high;
+    reg  [3:0]  speed_high;
     reg  [28:0] queue_scaled;
     reg  [3:0]  speed_scaled;
 
-    assign queue_factor  = phase ? queue_recip[15:0] : queue_recip[31:16];
-    assign queue_addend  = phase ? 33'd0 : {17'd0, queue_low};
-    assign queue_product = queue_min * queue_factor + queue_addend;
+    // Local copy of the slot phase, reset with the core
+    always @(posedge clk) begin
+        if (core_rst)
+            lane_phase <= 1'b0;
+        else
+            lane_phase <= ~lane_phase;
+    end
+
+    assign queue_low_product = queue_min * queue_recip[15:0];
 
     cce_clock_gate u_queue_low_gate (
         .clk         (clk),
-        .enable      (slot_valid[0] & phase),
+        .enable      (slot_valid[0] & lane_phase),
         .test_enable (scan_en),
         .gated_clk   (queue_low_clk)
     );
 
     always @(posedge queue_low_clk) begin
-        queue_low <= queue_product[31:16];
+        queue_low <= queue_low_product[31:16];
     end
+
+    cce_clock_gate u_queue_high_gate (
+        .clk         (clk),
+        .enable      (slot_valid[0] & ~lane_phase),
+        .test_enable (scan_en),
+        .gated_clk   (queue_high_clk)
+    );
+
+    always @(posedge queue_high_clk) begin
+        queue_high <= queue_min * queue_recip[31:16];
+        speed_high <= speed_code;
+    end
+
+    assign queue_sum = {1'b0, queue_high} + {17'd0, queue_low};
 
     cce_clock_gate u_queue_scaled_gate (
         .clk         (clk),
-        .enable      (slot_valid[0] & ~phase),
+        .enable      (slot_valid[1] & lane_phase),
         .test_enable (scan_en),
         .gated_clk   (queue_scaled_clk)
     );
 
     always @(posedge queue_scaled_clk) begin
-        queue_scaled <= queue_product[32:4];
-        speed_scaled <= speed_code;
+        queue_scaled <= queue_sum[32:4];
+        speed_scaled <= speed_high;
     end
 
     // ------------------------------------------------------------------------
     // Cycles 7 to 16: queue term delay line
     // ------------------------------------------------------------------------
 
-    // The saturation of qt is left to cycles 7 and 8 to keep it out of the
-    // multiplier cycle. The term then waits for the rate, one register per
+    // The saturation of qt is left to cycle 8 to keep it out of the adder
+    // cycle. The term then waits for the rate, one register per
     // slot, and the rate reciprocal is selected from the carried speed code
     // at the last step.
     wire [15:0] queue_term;
@@ -211,15 +235,15 @@ module cce_hop_lane (
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 17: rate product
+    // Cycle 17: rate partial products
     // ------------------------------------------------------------------------
 
-    wire [39:0] rate_product;
+    // The 24x16 product is split by reciprocal byte, and cycle 18 adds the
+    // two halves before the shift.
     wire        rate_clk;
 
-    reg  [19:0] rate_scaled;
-
-    assign rate_product = rate * rate_recip;
+    reg  [31:0] rate_low;
+    reg  [31:0] rate_high;
 
     cce_clock_gate u_rate_gate (
         .clk         (clk),
@@ -229,22 +253,27 @@ module cce_hop_lane (
     );
 
     always @(posedge rate_clk) begin
-        rate_scaled <= rate_product[39:20];
-        dt          <= rate_time;
+        rate_low  <= rate * rate_recip[7:0];
+        rate_high <= rate * rate_recip[15:8];
+        dt        <= rate_time;
     end
 
     // ------------------------------------------------------------------------
     // Cycle 18: rate term and saturating sum
     // ------------------------------------------------------------------------
 
+    wire [39:0] rate_product;
+    wire [19:0] rate_scaled;
     wire [15:0] rate_term;
     wire [16:0] sum;
     wire        sum_clk;
 
     reg         sum_valid;
 
-    assign rate_term = (|rate_scaled[19:16]) ? 16'hFFFF : rate_scaled[15:0];
-    assign sum       = rate_term + queue_final;
+    assign rate_product = {8'd0, rate_low} + {rate_high, 8'd0};
+    assign rate_scaled  = rate_product[39:20];
+    assign rate_term    = (|rate_scaled[19:16]) ? 16'hFFFF : rate_scaled[15:0];
+    assign sum          = rate_term + queue_final;
 
     always @(posedge clk) begin
         if (core_rst) begin
