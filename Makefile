@@ -52,7 +52,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan early clean-flow
+.PHONY: all synth floorplan place check-floorplan early placed-checks clean-flow ci function xcheck
 
 all: place
 
@@ -79,7 +79,26 @@ check-floorplan: place
 	    --config flow/config.mk --pins flow/pins.csv
 
 early: place
-	signoff run signoff/ferrara_cce.toml --early $(FLOW_WORK)/place.odb
+	signoff run signoff/ferrara_cce.toml --early $(FLOW_WORK)/place.odb -j $(NUM_CORES)
+
+placed-checks: place
+	signoff run signoff/ferrara_cce.toml --only placement,macros,grid \
+	    -D odb=$(FLOW_WORK)/place.odb --out build/signoff/placed -j $(NUM_CORES)
+
+function:
+	signoff run signoff/ferrara_cce.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function -j $(NUM_CORES)
+
+xcheck:
+	python3 scripts/xcheck_reset.py
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The test command: function checks, the reset X check, and the flow through
+# detailed placement held to its constraints, taps, grid and floorplan.
+ci: function xcheck place check-floorplan early placed-checks
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -165,7 +165,7 @@ response. After an APB reset DROP_COUNT reads 0 until its first sample from the
 core arrives.
 
 5.3 Configuration and COMMIT
----------------------------
+----------------------------
 
 The configuration registers (BASE_RTT to QUEUE_RECIP) take effect in the core
 only when they are loaded. A load happens at the end of every core reset and

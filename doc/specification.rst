@@ -298,14 +298,14 @@ slots must move them too, or the distances would be wrong.
 
 .. table:: Source of each stored value
 
-   ============================  =============  =============  ===========
-   Value                         d = 1          2 <= d <= 19   d = 0
-   ============================  =============  =============  ===========
-   hop 4 record                  record table   record table   macro C
-   U                             loop register  U history      macro C
-   Wc, stage, last_update        loop register  window history macro C
-   hop 0 to 3 records, seen, H   macros A, B    macros A, B    macros A, B
-   ============================  =============  =============  ===========
+   ============================  =============  ===============  ===========
+   Value                         d = 1          2 <= d <= 19     d = 0
+   ============================  =============  ===============  ===========
+   hop 4 record                  record table   record table     macro C
+   U                             loop register  U history        macro C
+   Wc, stage, last_update        loop register  window history   macro C
+   hop 0 to 3 records, seen, H   macros A, B    macros A, B      macros A, B
+   ============================  =============  ===============  ===========
 
 The record table holds the hop 4 record of each of the 19 older slots. Each
 loop closes in two cycles, so the result of an ACK in its cycle 29 (or 39) is
@@ -398,9 +398,15 @@ bounding box height must be an even number of 0.27 um rows, so that
 identical copies that abut on the north and south edges meet VSS on VSS. The
 outline is computed once from the first synthesis and then frozen.
 
-The notch holds no cell, row, wire, via, pin or grid shape. Signal and grid
-shapes other than the shared rails stay half a minimum spacing inside the
-north and south edges.
+The notch holds no cell, row, wire, via, pin or grid shape. The rows start two
+rows inside the north and south edges and 20 sites inside the west and east
+edges, so that no rail or strap of one copy reaches the next copy or the
+signal pins. Copies in the column therefore face each other with VSS rails
+and share none.
+
+The first synthesis (section 13) gives A = 14,501 um2 with scan flip-flops
+counted. The bounding box is then 314.28 by 157.14 um (582 rows), the notch
+110.0 by 62.9 um, and the start utilization over the L core 54.0%.
 
 9.2 Macros
 ----------
@@ -517,4 +523,19 @@ ends on the first stage of a synchronizer. In the ``shift`` mode
 ========
 
 The plan estimated about 57,000 cells and 12,000 to 17,000 flip-flops. The
-first synthesis replaces the estimate in this section.
+first synthesis gave the figures below, which replace that estimate and the
+requirements' estimate of about 49,000 cells. The count is high because the
+speed-mapped arithmetic of ASAP7 uses many small cells. The flow count does
+not change it, since FLOWS sizes only the macros and the bank mux.
+
+.. table:: Size at first synthesis
+
+   ========================  =============
+   Figure                    Value
+   ========================  =============
+   standard cells            108,477
+   cell area                 13,518.6 um2
+   flip-flops                13,480
+   clock gates               126
+   five lanes with dividers  62% of cells
+   ========================  =============

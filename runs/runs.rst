@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst                   Table of flow runs
+.. ============================================================================
+
+==================
+Ferrara-CCE Runs
+==================
+
+Every run of the full design that decided something is listed below, failed
+runs too. Each has a short record beside this table. Timing is at SS with
+placement parasitics and ideal clocks until a tree is built. A dash marks a
+figure that the run's stage does not give.
+
+.. table:: Runs
+
+   ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
+   Run  Commit      Stage    WNS (ps)     TNS (ns)   Hold (ps)  Overflow  DRC       Util  Cells       Record
+   ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
+   1    4af2013     synth    --           --         --         --        --        --    108,477     001_first_synthesis.rst
+   2    4af2013     place    -735.4       -493.9     -22.5      8.94      --        52%   104,729     002_first_placement.rst
+   ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
+
+Overflow at placement is the global placer's routing estimate. Cells are
+standard cells without fill, taps or macros.
