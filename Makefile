@@ -31,7 +31,8 @@ ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.v)) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl
+PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl \
+                    flow/post_detail_place.tcl
 
 SYNTH_SETTINGS   := sed '/^\# Floorplan/,$$d' flow/config.mk
 

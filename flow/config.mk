@@ -85,6 +85,7 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/guides.tcl
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -skip_nesterov_place
 
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

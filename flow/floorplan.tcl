@@ -29,9 +29,12 @@ puts [format "Notch: x %.3f to %.3f um, y %.3f to %.3f um" \
     [expr {double($notch_y) / $dbu}] [expr {double($die_height) / $dbu}]]
 
 # Shorten every row that reaches into the notch
+# The row right under the notch is shortened too, because its upper rail lies
+# on the notch edge and is cut with the notch, which would leave its cells
+# without VDD.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $notch_y || [$box xMax] <= $notch_x} {
+    if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
         continue
     }
     set name   [$row getName]

@@ -30,7 +30,8 @@ module cce_div #(
     localparam WIDE        = DIVIDEND_WIDTH + BITS + DIVISOR_WIDTH;
     localparam STATE_WIDTH = 1 + DIVISOR_WIDTH + BITS + DIVISOR_WIDTH;
 
-    localparam [0:0] FIRST = FIRST_PHASE;
+    localparam [0:0] FIRST  = FIRST_PHASE;
+    localparam       COPIES = 4;
 
     // A stage state is {saturate, divisor, bits, remainder}. The bits field
     // starts as the low dividend bits and fills with quotient digits.
@@ -137,33 +138,36 @@ module cce_div #(
 
             wire                   gated_clk;
             wire                   load;
-            wire                   local_first;
+            wire [COPIES-1:0]      local_first;
             wire [STATE_WIDTH-1:0] upstream;
             wire [STATE_WIDTH-1:0] step_in;
             reg  [STATE_WIDTH-1:0] state;
             reg                    valid;
-            reg                    local_phase;
+            reg  [COPIES-1:0]      local_phase;
 
-            // Local copy of the slot phase
+            // Local copies of the slot phase
             // The phase selects the input of every state bit, so each stage
-            // keeps its own toggle, reset with the core, to avoid one net
-            // with thousands of loads across the lanes.
+            // keeps its own toggles, reset with the core, each serving a
+            // quarter of the bits, to avoid one net with hundreds of loads.
             always @(posedge clk) begin
                 if (core_rst)
-                    local_phase <= 1'b0;
+                    local_phase <= {COPIES{1'b0}};
                 else
                     local_phase <= ~local_phase;
             end
 
-            assign local_first = (local_phase == FIRST);
+            assign local_first = FIRST ? local_phase : ~local_phase;
             assign upstream    = stage_state[(index-1)*STATE_WIDTH +: STATE_WIDTH];
 
             if (TWO_STEPS) begin : both_halves
-                assign step_in = local_first ? upstream : state;
-                assign load    = local_first ? stage_valid[index-1] : valid;
+                genvar bit_index;
+                for (bit_index = 0; bit_index < STATE_WIDTH; bit_index = bit_index + 1) begin : select
+                    assign step_in[bit_index] = local_first[bit_index % COPIES] ? upstream[bit_index] : state[bit_index];
+                end
+                assign load = local_first[0] ? stage_valid[index-1] : valid;
             end else begin : first_only
                 assign step_in = upstream;
-                assign load    = local_first & stage_valid[index-1];
+                assign load    = local_first[0] & stage_valid[index-1];
             end
 
             cce_clock_gate u_clock_gate (
