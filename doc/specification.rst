@@ -404,9 +404,13 @@ edges, so that no rail or strap of one copy reaches the next copy or the
 signal pins. Copies in the column therefore face each other with VSS rails
 and share none.
 
-The first synthesis (section 13) gives A = 14,501 um2 with scan flip-flops
-counted. The bounding box is then 314.28 by 157.14 um (582 rows), the notch
-110.0 by 62.9 um, and the start utilization over the L core 54.0%.
+The synthesis of the current RTL (run 3 of the run table) gives A =
+15,268 um2 with scan flip-flops counted. The bounding box is then 318.60 by
+159.30 um (590 rows), the notch 111.5 by 63.7 um, and the start utilization
+over the L 54.3%. The number of row pairs must be 3 modulo 4, so that the
+macro pins, with the macro tops on the core edge, fall on the M4 tracks. The
+first synthesis (section 13) gave a 582-row outline, which the area added
+for timing in the lanes outgrew.
 
 9.2 Macros
 ----------

@@ -53,15 +53,16 @@ export ABC_AREA                = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline of the Ferrara-CCE Specification, section 9.1, from the first
-# synthesis of cell area A (scan flip-flops included). The rows start two
+# Outline of the Ferrara-CCE Specification, section 9.1, from the synthesis
+# of cell area A (scan flip-flops included), 590 rows. The rows start two
 # rows inside the north and south edges and 20 sites inside the west and east
 # edges, so that rails and straps stay clear of the edges and of the pins,
 # and abutting copies face each other with VSS rails. The macro tops on the
-# core edge then put the macro pins on the M4 tracks.
-export DIE_AREA            = 0 0 314.28 157.14
-export CORE_AREA           = 1.08 0.54 313.20 156.60
-export OUTLINE_CELL_AREA   = 14501.3
+# core edge put the macro pins on the M4 tracks only when the number of row
+# pairs is 3 modulo 4 (295 here).
+export DIE_AREA            = 0 0 318.60 159.30
+export CORE_AREA           = 1.08 0.54 317.52 158.76
+export OUTLINE_CELL_AREA   = 15267.7
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export PIN_TABLE           = $(FLOW_DIR)/pins.csv

@@ -1,0 +1,71 @@
+# Ferrara-CCE
+
+Ferrara-CCE is the congestion-control rate engine of one 200G port of an 800G
+RDMA NIC. For every acknowledgment it compares the in-band telemetry of up to
+five hops with that of the flow's previous acknowledgment, finds the
+bottleneck, smooths the flow's utilization and sends a new congestion window,
+one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
+L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
+
+The design is **not signed off**. It is placed at full size, with timing not
+yet met, and has not been routed.
+
+![Placement of run 2](runs/pictures/place_run1.png)
+
+## Targets and results
+
+Each figure names the run that gave it. The runs are listed in
+[runs/runs.rst](runs/runs.rst).
+
+| Target | Limit | Figure | Run, commit |
+|---|---|---|---|
+| Throughput | 500 ACKs per 1,000 cycles | 500 | bench `test=workload`, b6bdc46 |
+| Latency, ACK register to update register | at most 48 cycles | 40 | bench, b6bdc46 |
+| Bench, 11 runs against the reference model | all pass | all pass | `make function`, b6bdc46 |
+| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | `make function`, b6bdc46 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `make function`, b6bdc46 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -735.4 ps after placement | run 2, 4af2013 |
+| Hold at SS and FF | >= 0 | -22.5 ps at FF after placement, ideal clock | run 2, 4af2013 |
+| Synthesized cells | about 49,000 (estimate) | 108,477 | run 1, 4af2013 |
+| Starting utilization | 54% | 53.99% outline, 51.8% placed | run 2, 4af2013 |
+| SLVT share | at most 32% of cells | 15.8% after placement | run 2, 4af2013 |
+| Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 2, 91a541c |
+| Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes | stitched outside the flow, 58bc269 |
+| Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
+| Clock insertion and skew | 350 ps, 80 ps | not measured | no routed tree yet |
+| Static IR drop | at most 3% per rail | not measured | no routed block yet |
+| Liberty models against the routed block | within 10 ps | not built | no routed block yet |
+| DRC, LVS, antennas | clean | not run | no routed block yet |
+
+The cell count is more than twice the estimate because ASAP7's speed-mapped
+arithmetic uses many small cells, and the five lanes with their dividers hold
+62% of them. The planned size in the specification was corrected from run 1.
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's
+sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
+OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: `.ci/run` calls it |
+| `make function` | lock, design, bench, coverage and mutants by `signoff` |
+| `make xcheck` | four-state reset run in Icarus |
+| `make place` | synthesis, floorplan and placement under `build/flow` |
+| `make check-floorplan` | the placed design against the floorplan targets |
+| `make early` | `signoff run --early` on the placed database |
+
+Each stage runs again only when the content of its inputs changes.
+
+## Documents
+
+- [Specification](doc/specification.rst): formats, pipeline, memories,
+  floorplan and clocking.
+- [Interface](doc/interface.rst): ports, registers and the outcome of every
+  collision.
+- [Design review](doc/design_review.rst): findings and the runs that cover
+  them.
+- [Integration notes](doc/integration.rst).
