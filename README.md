@@ -7,10 +7,11 @@ bottleneck, smooths the flow's utilization and sends a new congestion window,
 one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
-The design is **not signed off**. It is placed at full size, with timing not
-yet met, and has not been routed.
+The design is **not signed off**. It is placed at full size, with setup
+within 2 ps of the 1.111 ns period at the slow corner, and has not yet been
+through the clock tree, routing or the full sign-off run.
 
-![Placement of run 2](runs/pictures/place_run1.png)
+![Placement of run 4](runs/pictures/place_run3.png)
 
 ## Targets and results
 
@@ -24,12 +25,12 @@ Each figure names the run that gave it. The runs are listed in
 | Bench, 11 runs against the reference model | all pass | all pass | `make function`, b6bdc46 |
 | Line and branch coverage | 90% | 99.2% lines, 98.9% branches | `make function`, b6bdc46 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `make function`, b6bdc46 |
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -735.4 ps after placement | run 2, 4af2013 |
-| Hold at SS and FF | >= 0 | -22.5 ps at FF after placement, ideal clock | run 2, 4af2013 |
-| Synthesized cells | about 49,000 (estimate) | 108,477 | run 1, 4af2013 |
-| Starting utilization | 54% | 53.99% outline, 51.8% placed | run 2, 4af2013 |
-| SLVT share | at most 32% of cells | 15.8% after placement | run 2, 4af2013 |
-| Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 2, 91a541c |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -1.9 ps, TNS -1.9 ps after placement | run 4, fad7689 |
+| Hold at SS and FF | >= 0 | -22.3 ps at FF after placement, ideal clock; hold repair belongs to the tree stage, not yet run | run 4, fad7689 |
+| Synthesized cells | about 49,000 (estimate) | 110,813 | run 4, fad7689 |
+| Starting utilization | 54% | 53.5% outline, 51.4% placed | run 4, fad7689 |
+| SLVT share | at most 32% of cells | 16.1% after placement | run 4, fad7689 |
+| Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, fad7689 |
 | Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes | stitched outside the flow, 58bc269 |
 | Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
 | Clock insertion and skew | 350 ps, 80 ps | not measured | no routed tree yet |
@@ -39,7 +40,10 @@ Each figure names the run that gave it. The runs are listed in
 
 The cell count is more than twice the estimate because ASAP7's speed-mapped
 arithmetic uses many small cells, and the five lanes with their dividers hold
-62% of them. The planned size in the specification was corrected from run 1.
+62% of them. It is also above the locked ceiling of 98,000 synthesized cells,
+while within the 1.5 times that the sign-off's size check allows. The planned
+size in the specification was corrected from run 1. The region guides hold
+weakly, so the area under the notch is still nearly empty (review row R12).
 
 ## Tools
 
