@@ -7,9 +7,9 @@ Run 4: New Outline and Setup Repair
 ======================================
 
 The RTL of commit 0ac23e3 (four phase toggles a divider stage) was
-synthesized and placed on the outline of commit fad7689, 318.60 by 159.30 um
-with 590 rows, 8 threads. The stock placement stage repairs only slew and
-capacitance, so after resizing the worst paths were undersized drivers:
+synthesized and placed by the flow of commit d5b7b28, on the outline of
+commit fad7689 (318.60 by 159.30 um, 590 rows), 8 threads. The stock
+placement stage repairs only slew and capacitance, so after resizing the worst paths were undersized drivers:
 
 ::
 

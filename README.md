@@ -25,12 +25,12 @@ Each figure names the run that gave it. The runs are listed in
 | Bench, 11 runs against the reference model | all pass | all pass | `make function`, b6bdc46 |
 | Line and branch coverage | 90% | 99.2% lines, 98.9% branches | `make function`, b6bdc46 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `make function`, b6bdc46 |
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -1.9 ps, TNS -1.9 ps after placement | run 4, fad7689 |
-| Hold at SS and FF | >= 0 | -22.3 ps at FF after placement, ideal clock; hold repair belongs to the tree stage, not yet run | run 4, fad7689 |
-| Synthesized cells | about 49,000 (estimate) | 110,813 | run 4, fad7689 |
-| Starting utilization | 54% | 53.5% outline, 51.4% placed | run 4, fad7689 |
-| SLVT share | at most 32% of cells | 16.1% after placement | run 4, fad7689 |
-| Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, fad7689 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -1.9 ps, TNS -1.9 ps after placement | run 4, d5b7b28 |
+| Hold at SS and FF | >= 0 | -22.3 ps at FF after placement, ideal clock; hold repair belongs to the tree stage, not yet run | run 4, d5b7b28 |
+| Synthesized cells | about 49,000 (estimate) | 110,813 | run 4, d5b7b28 |
+| Starting utilization | 54% | 53.5% outline, 51.4% placed | run 4, d5b7b28 |
+| SLVT share | at most 32% of cells | 16.1% after placement | run 4, d5b7b28 |
+| Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, d5b7b28 |
 | Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes | stitched outside the flow, 58bc269 |
 | Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
 | Clock insertion and skew | 350 ps, 80 ps | not measured | no routed tree yet |
