@@ -9,7 +9,8 @@ Run 4: New Outline and Setup Repair
 The RTL of commit 0ac23e3 (four phase toggles a divider stage) was
 synthesized and placed by the flow of commit d5b7b28, on the outline of
 commit fad7689 (318.60 by 159.30 um, 590 rows), 8 threads. The stock
-placement stage repairs only slew and capacitance, so after resizing the worst paths were undersized drivers:
+placement stage repairs only slew and capacitance, so after resizing the
+worst paths were undersized drivers:
 
 ::
 
@@ -49,5 +50,9 @@ violating endpoints and resized 28 instances:
 
 Placed timing is within 5% of the period (the bar is -56 ps). Hold at FF is
 left to the repair after the clock tree, since clocks are ideal here. The
-picture is pictures/place_run3.png. Global routing, the clock tree and the
+picture is pictures/place_run3.png and the density map
+place_run4_density.txt. The density is 50 to 60% over the south band and the
+west part, while the area under the notch east of about 250 um holds almost
+no cells, so the region guides have not yet placed the loops there (review
+row R12). Global routing, the clock tree and the
 rest of the flow were not run in this session.
