@@ -166,6 +166,56 @@ def short_quotient_pair(config, flow, lane, code):
     raise ValueError("no rate quotient one short of a step on lane %d" % lane)
 
 
+def lane4_quotient_acks(rng, config, flows, count, codes, shortest=3):
+    """ACKs whose only valid lane is hop 4, at a step of its rate term.
+
+    Hops 0 to 3 repeat their timestamps, so they carry no rate. The hop 4
+    time difference takes every bit length of the 24-bit divisor, the
+    shortest and longest more often because only there the last quotient
+    digit depends on the low or the high remainder bits. The byte difference
+    puts the rate quotient, where it can, at the first or last value that
+    gives its rate term, so a quotient off by one in either direction
+    changes u. The sequence number stays behind the last update, so Wc holds
+    INIT_WINDOW and the window follows U' alone.
+    """
+    state = {flow: [rng.randrange(1 << 24), rng.randrange(1 << 20)] for flow in flows}
+    acks = [{"flow": flow, "seq": 1, "snd_nxt": 0x100000, "hops": 5,
+             "records": [(0, 0x1000 * hop, 0, 0) for hop in range(4)] + [(codes[0],) + tuple(state[flow]) + (0,)]}
+            for flow in flows]
+    while len(acks) < count + len(flows):
+        flow = rng.choice(flows)
+        code = rng.choice(codes)
+        recip = config["rate_recip"][code]
+        length = rng.choice((rng.randint(shortest, 23), rng.randint(shortest, shortest + 5), rng.randint(21, 23)))
+        dt = rng.randrange(1 << (length - 1), 1 << length) | 1
+        top = min(RATE_MAX, ((1 << 20) << 16) // dt, (4000 << 20) // recip)
+        if (top * recip) >> 20 <= 260:
+            continue
+        target = rng.randint(260, (top * recip) >> 20)
+        step = rng.choice((-1, 1))
+        if step < 0:
+            rate = -(-(target << 20) // recip)
+        else:
+            rate = -(-((target + 1) << 20) // recip) - 1
+        start = -(-(rate * dt) >> 16)
+        db = start
+
+        # Short time differences move the quotient in coarse steps
+        for candidate in sorted(range(max(1, start - 64), start + 64), key=lambda value: abs(value - start)):
+            quotient = (candidate << 16) // dt
+            term = (quotient * recip) >> 20
+            if 260 <= term <= 4000 and ((quotient + step) * recip) >> 20 != term:
+                db = candidate
+                break
+        db = min(db, (1 << 20) - 1)
+        ts, nbytes = state[flow]
+        state[flow] = [(ts + dt) & MASK_TS, (nbytes + db) & MASK_BYTES]
+        acks.append({"flow": flow, "seq": 2, "snd_nxt": 0x100000, "hops": 5,
+                     "records": [(0, 0x1000 * hop, rng.randrange(1 << 20), 0) for hop in range(4)]
+                     + [(code,) + tuple(state[flow]) + (0,)]})
+    return acks
+
+
 # ----------------------------------------------------------------------------
 # Scenario
 # ----------------------------------------------------------------------------
@@ -856,6 +906,20 @@ def run_errors():
     # Random traffic at extreme settings
     sources = make_sources(scenario, rng.sample(range(400, 512), 24), base_rtt=1000)
     traffic(scenario, sources, 120)
+
+    # Hop 4 rate quotients over the whole divisor range, back to back and
+    # isolated. A short round trip gives the full weight, so U' follows u, and
+    # then a round trip of 2^20 ns makes the weight follow dt.
+    for base_rtt, shortest in ((16, 3), (1 << 20, 12)):
+        config = configuration(base_rtt=base_rtt, stage_limit=0, init_window=250000)
+        config["rate_recip"][9] = 0xFFFF
+        config["rate_recip"][11] = 0x1000
+        config["rate_recip"][12] = 0x0100
+        scenario.program(config)
+        scenario.commit()
+        flows = [next(flow) for _ in range(6)]
+        for ack in lane4_quotient_acks(rng, config, flows, 300, (9, 9, 11, 12), shortest):
+            scenario.send(ack, gap=0 if rng.random() < 0.7 else rng.randint(1, 3))
     scenario.quiet_drop_count()
     scenario.finish()
     return scenario
