@@ -29,9 +29,9 @@ ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the hash of the stage before. Synthesis reads the settings above the
 # floorplan section only.
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.v)) constraints/func.sdc
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv flow/scan_replace.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl \
+PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl flow/scan_stitch.tcl \
                     flow/post_detail_place.tcl
 
 SYNTH_SETTINGS   := sed '/^\# Floorplan/,$$d' flow/config.mk
@@ -102,12 +102,60 @@ xcheck:
 ci: function xcheck place check-floorplan early placed-checks
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish scan
-cts route finish scan:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+CTS_INPUTS    := flow/config.mk flow/cts.tcl constraints/func.sdc
+ROUTE_INPUTS  := flow/config.mk flow/route.tcl
+FINISH_INPUTS := flow/config.mk flow/final.tcl
+
+.PHONY: cts route finish views check-views clock-report vt-share scan-sim signoff
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),do-cts,place,4_cts.odb)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),do-route,cts,5_route.odb)
+
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),do-finish do-gds,route,6_final.odb)
+
+# ----------------------------------------------------------------------------
+# Hand-off views and the project's own checks on the routed block
+# ----------------------------------------------------------------------------
+
+VIEWS := build/views
+
+views: finish
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	    CORNER=$$corner VIEWS=$(VIEWS) openroad -no_init -exit flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ferrara_cce.gds
+
+check-views: views
+	for corner in SS TT FF; do \
+	    CORNER=$$corner VIEWS=$(VIEWS) openroad -no_init -exit scripts/check_views.tcl || exit 1; \
+	done
+
+clock-report: views
+	for corner in SS TT FF; do \
+	    CORNER=$$corner SPEF=$(VIEWS)/ferrara_cce_$$corner.spef \
+	        openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
+	done
+
+vt-share: finish
+	ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
+
+scan-sim: finish
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v \
+	    --chains $(RESULTS)/scan_chains.txt
+
+# The whole sign-off: every stage from a clean checkout, the command's full
+# run, and the project's own checks. It takes hours.
+signoff: finish views
+	-signoff run signoff/ferrara_cce.toml -j $(NUM_CORES)
+	$(MAKE) check-views clock-report vt-share scan-sim xcheck
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \

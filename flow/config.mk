@@ -64,6 +64,9 @@ export DIE_AREA            = 0 0 318.60 159.30
 export CORE_AREA           = 1.08 0.54 317.52 158.76
 export OUTLINE_CELL_AREA   = 15267.7
 
+# Scan flip-flops replace the plain ones once the floorplan exists
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export PIN_TABLE           = $(FLOW_DIR)/pins.csv
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -85,6 +88,8 @@ export PLACE_DENSITY         = 0.62
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/guides.tcl
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -skip_nesterov_place
 
+# Chains are stitched by location once the global placement exists
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_report.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
@@ -92,15 +97,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the constraints are read again
-# after it and the timing repair runs in that hook
+# The tree hook runs before and after the tree builder. Port budgets follow
+# the built tree, so the constraints are read again after it and the timing
+# repair runs there.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl

@@ -1,0 +1,457 @@
+# ============================================================================
+# cts.tcl                    Clock trunk, clock tree and post-tree repair
+# ============================================================================
+# The flow sources this file twice, as PRE_CTS_TCL and as POST_CTS_TCL. The
+# first pass leaves the SRAM clock pins in ::sram_clock_pins, and the second
+# pass is recognised by that list.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+if {![info exists ::sram_clock_pins]} {
+
+# ----------------------------------------------------------------------------
+# Before the tree
+# ----------------------------------------------------------------------------
+
+# Clock wire estimate on the upper layers
+set_wire_rc -clock -layers {M5 M6}
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers. They are hung on the register tree after it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_clock]} {
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Clock gates split by location
+# A clock gate whose registers are spread over the block is split into copies,
+# each placed among a group of at most 20 registers within a half perimeter of
+# 30 um, so that every gate sits near its leaves and drives them without a
+# buffer. Every copy is an ICGx2, for the drive that its group's wire needs.
+proc split_sinks {sinks limit span} {
+  set xs [lmap iterm $sinks {[$iterm getBBox] xCenter}]
+  set ys [lmap iterm $sinks {[$iterm getBBox] yCenter}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set keyed {}
+  foreach iterm $sinks x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+set gate_limit  20
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gates_before 0
+set gates_after  0
+set ::gated_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  incr gates_before
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [split_sinks $sinks $gate_limit [expr {30 * $dbu}]]
+  regsub -all {[^A-Za-z0-9_]} [$gate getName] _ stem
+  set index 0
+  foreach group $groups {
+    set xs [lmap iterm $group {[$iterm getBBox] xCenter}]
+    set ys [lmap iterm $group {[$iterm getBBox] yCenter}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      set copy $gate
+      $gate swapMaster $gate_master
+    } else {
+      set copy [odb::dbInst_create $block $gate_master ${stem}_split_$index]
+      foreach pin {CLK ENA SE} {
+        set input [[$gate findITerm $pin] getNet]
+        if {$input ne "NULL"} {
+          [$copy findITerm $pin] connect $input
+        }
+      }
+      set net [odb::dbNet_create $block ${stem}_split_net_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend ::gated_nets [[$copy findITerm GCLK] getNet]
+    incr index
+    incr gates_after
+  }
+}
+puts "cts: $gates_before clock gates split into $gates_after"
+
+# Each gate drives its group directly, so the tree builder stops at the gates
+set ::gated_nets [lsort -unique $::gated_nets]
+foreach net $::gated_nets {
+  cts::set_skip_clock_nets $net
+}
+
+# Trunk line along the lower edge of the macro row
+set macro_bottom [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set trunk_y [expr {$macro_bottom / double($dbu) - 3.0}]
+
+# Trunk end at the centre of the registers and clock gates
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set sink_x {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sink_x [[$iterm getBBox] xCenter]
+  }
+}
+set trunk_end [expr {([tcl::mathfunc::min {*}$sink_x] + [tcl::mathfunc::max {*}$sink_x]) / 2.0 / $dbu}]
+
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_start [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
+
+# Trunk repeaters
+# One strong buffer at the pin, then one about every 100 um to the trunk end.
+# Each trunk net has a single load, so the tree builder passes it unchanged and
+# builds the tree from the last one.
+set trunk_cell     BUFx16f_ASAP7_75t_L
+set trunk_spacing  100.0
+set trunk_segments [expr {max(1, int(ceil(($trunk_end - $trunk_start) / $trunk_spacing)))}]
+set net_name [$clock_net getName]
+set trunk_buffers {}
+for {set index 0} {$index <= $trunk_segments} {incr index} {
+  set x [expr {$trunk_start + $index * ($trunk_end - $trunk_start) / $trunk_segments}]
+  set y [expr {$index == 0 ? [$pin_box yCenter] / double($dbu) : $trunk_y}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net $net_name \
+    -location [list $x $y] -buffer_name clk_trunk_buffer_$index -net_name clk_trunk_net_$index]]
+  # The tree builder skips a net that a TIMING buffer of its own kind drives
+  $buffer setSourceType USER
+  lappend trunk_buffers $buffer
+  set net_name [[[$buffer findITerm Y] getNet] getName]
+}
+
+# Trunk nets, pin to tree root, in order
+set ::clock_trunk_nets {}
+foreach buffer $trunk_buffers {
+  lappend ::clock_trunk_nets [[[$buffer findITerm A] getNet] getName]
+}
+lappend ::clock_trunk_nets $net_name
+
+# Trunk rule: twice the spacing on M4 to M7, at the minimum width
+# ASAP7 allows no M6 width that is an even multiple of its minimum, and a via
+# must be as wide as its wire, so the rule widens nothing. The router treats a
+# net as clock by its signal type, which insert_buffer leaves at SIGNAL.
+create_ndr -name CLOCK_TRUNK -spacing {M4:M7 *2} -width {M1:M9 *1}
+foreach net_name $::clock_trunk_nets {
+  [$block findNet $net_name] setSigType CLOCK
+  assign_ndr -ndr CLOCK_TRUNK -net $net_name
+}
+puts [format "cts: trunk of %d buffers from x %.1f to %.1f um at y %.1f um" \
+  [expr {$trunk_segments + 1}] $trunk_start $trunk_end $trunk_y]
+
+# Tree builder settings, LVT buffers only
+# The SLVT buffers are barred while the tree is built, clock net repair
+# included, and freed again before timing repair.
+set ::slvt_clock_cells [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
+set_dont_use $::slvt_clock_cells
+# The clock gates count as macro sinks. They are clustered by eight within
+# 25 um, so that one leaf buffer drives a few nearby gates.
+set_cts_config \
+  -buf_list                      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf                      BUFx16f_ASAP7_75t_L \
+  -apply_ndr                     root_only \
+  -macro_clustering_size         8 \
+  -macro_clustering_max_diameter 25
+
+} else {
+
+# ----------------------------------------------------------------------------
+# After the tree
+# ----------------------------------------------------------------------------
+
+proc clock_arrival {inst pin} {
+  return [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Clock sinks below a net: {ungated nets} {ungated sinks} {gated sinks}
+# Buffers and inverters are walked through. Below a clock gate every sink
+# counts as gated.
+proc clock_sinks {root_net} {
+  set nets [list [list $root_net 0]]
+  set ungated_nets {}
+  set ungated {}
+  set gated {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] net behind_gate
+    if {!$behind_gate} {
+      lappend ungated_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[is_buffer $inst] || [regexp {^ICG} [[$inst getMaster] getName]]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set gate [expr {$behind_gate || ![is_buffer $inst]}]
+          lappend nets [list [$output getNet] $gate]
+        }
+      } elseif {$behind_gate} {
+        lappend gated $iterm
+      } else {
+        lappend ungated $iterm
+      }
+    }
+  }
+  return [list $ungated_nets $ungated $gated]
+}
+
+set root_net [$block findNet [lindex $::clock_trunk_nets end]]
+estimate_parasitics -placement
+
+# Register tree against the gated branches
+# The tree builder delays the register tree by a chain of buffers to match the
+# clock-gated branches, and may overshoot. The chain is shortened, or
+# lengthened, until the mean latency of the ungated registers is within half a
+# stage of the gated ones.
+set chain_cell BUFx16f_ASAP7_75t_L
+for {set round 0} {$round < 20} {incr round} {
+  lassign [clock_sinks $root_net] ungated_nets ungated gated
+  if {[llength $ungated] == 0 || [llength $gated] == 0} {
+    break
+  }
+  set offset [expr {[mean_arrival $ungated] - [mean_arrival $gated]}]
+
+  # Single-load buffers from the trunk end down to the register tree, the
+  # branch below which no clock gate lies
+  set chain {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} {
+      continue
+    }
+    set walk {}
+    set inst [$iterm getInst]
+    while {1} {
+      lappend walk $inst
+      set net [[$inst getFirstOutput] getNet]
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+    lassign [clock_sinks $net] below_nets below_ungated below_gated
+    if {[llength $below_ungated] > 0 && [llength $below_gated] == 0} {
+      set chain $walk
+      set chain_net $net
+    }
+  }
+  if {[llength $chain] == 0} {
+    puts "cts: no buffer chain leads to the register tree"
+    break
+  }
+  set buffer [lindex $chain end]
+  set stage [expr {[clock_arrival $buffer Y] - [clock_arrival $buffer A]}]
+  puts [format "cts: ungated registers %.1f ps after the gated ones, chain of %d buffers of %.1f ps" \
+    $offset [llength $chain] $stage]
+  if {abs($offset) < $stage / 2.0} {
+    break
+  }
+
+  if {$offset > 0 && [llength $chain] > 1} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  } elseif {$offset < 0} {
+    set location [lmap value [$buffer getLocation] {expr {$value / double($dbu)}}]
+    set added [sta::sta_to_db_inst [insert_buffer -buffer_cell $chain_cell \
+      -net [$chain_net getName] -location $location -buffer_name clk_balance_buffer \
+      -net_name clk_balance_net]]
+    $added setSourceType TIMING
+    [[$added findITerm A] getNet] setSigType CLOCK
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Early clock gates padded
+# A gate copy that drives a few registers switches faster than the rest. A gate
+# whose registers are more than 20 ps ahead of the gated mean gets a buffer in
+# front of its clock pin, for up to three rounds.
+set pad_cell BUFx2_ASAP7_75t_L
+for {set round 0} {$round < 3} {incr round} {
+  lassign [clock_sinks $root_net] ungated_nets ungated gated
+  set gated_mean [mean_arrival $gated]
+  set padded 0
+  foreach net $::gated_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 || [mean_arrival $loads] > $gated_mean - 20.0} {
+      continue
+    }
+    set gate [[$net getFirstOutput] getInst]
+    set location [lmap value [$gate getLocation] {expr {$value / double($dbu)}}]
+    set added [sta::sta_to_db_inst [insert_buffer -buffer_cell $pad_cell \
+      -load_pins [sta::find_pin [$gate getName]/CLK] -location $location \
+      -buffer_name clk_pad_buffer -net_name clk_pad_net]]
+    $added setSourceType TIMING
+    [[$added findITerm Y] getNet] setSigType CLOCK
+    incr padded
+  }
+  puts "cts: $padded early clock gates padded in round [expr {$round + 1}]"
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of the leaf kind at its clock pin, fed from the same
+# net as the nearest ungated leaf buffer, so that it sits at the registers'
+# depth on the balanced register tree.
+lassign [clock_sinks $root_net] ungated_nets ungated gated
+set leaves {}
+foreach iterm $ungated {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]] ||
+      [[$driver getInst] getSourceType] ne "TIMING"} {
+    continue
+  }
+  # A leaf buffer drives registers only
+  set leaf 1
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ([is_buffer [$load getInst]] ||
+                                  [regexp {^ICG} [[[$load getInst] getMaster] getName]])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    dict set leaves [$driver getInst] 1
+  }
+}
+if {[dict size $leaves] == 0} {
+  error "cts: no ungated leaf buffer below [$root_net getName]"
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+
+  set nearest ""
+  foreach leaf [dict keys $leaves] {
+    set box [[$leaf findITerm Y] getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $leaf
+      set best_distance $distance
+    }
+  }
+  set feed_net [[$nearest findITerm A] getNet]
+
+  regsub -all {[^A-Za-z0-9_]} $inst_name _ name
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clk_sram_buffer_$name]
+  set net    [odb::dbNet_create $block clk_sram_net_$name]
+  $net setSigType CLOCK
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Below the macro edge, legalised by the detailed placement further down
+  set macro_box [$macro getBBox]
+  set y [expr {max([[$block getCoreArea] yMin], [$macro_box yMin] - 2 * $dbu)}]
+  $buffer setLocation [expr {min(max($pin_x, [$macro_box xMin]), [$macro_box xMax])}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s fed from %s, beside %s %.1f um away" $inst_name $pin_name \
+    [$feed_net getName] [$nearest getName] [expr {$best_distance / double($dbu)}]]
+}
+
+estimate_parasitics -placement
+set target [mean_arrival [concat $ungated $gated]]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  puts [format "cts: %s/%s at %.1f ps, registers at %.1f ps" $inst_name $pin_name \
+    [clock_arrival [$block findInst $inst_name] $pin_name] $target]
+}
+unset_dont_use $::slvt_clock_cells
+
+# Constraints again, with the tree built
+# Port budgets count from the mean clock arrival, which the SDC reads from the
+# tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold repair at both corners
+repair_timing_helper
+
+# Legalise
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree report
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+}
