@@ -85,7 +85,7 @@ says which run showed it.
      - Macros in R0 put their clock pins 84 um up the channel, about 100 ps late against the flops, with hold padding on 828 inputs.
      - R180 and MX pairs put clock and control pins at the channel mouth. The macro clock pins are sinks of the register tree.
      - clock report at SS, TT and FF
-     - open: no routed tree yet
+     - open: in the trial tree of run 5 the SRAM clock pins arrive 11 to 20 ps after the register mean, not yet on a routed block
    * - R11
      - serious
      - The carried context and old C fields were left out of the size, about 5,000 flops.
@@ -109,7 +109,7 @@ says which run showed it.
      - A clock trunk at the platform's clock RC costs about 382 ps to the output register.
      - Trunk on M6 and M7 with a non-default rule, and a latency budget per level.
      - clock report at SS
-     - open: no routed tree yet
+     - open: the trial tree of run 5 has 435.8 ps of insertion at SS, over the 350 ps limit
    * - R15
      - serious
      - QUEUE_RECIP in Q0.16 is 0 for any round trip above 2.6 us at 200G, so queues add nothing to u.

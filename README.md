@@ -33,7 +33,7 @@ Each figure names the run that gave it. The runs are listed in
 | Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, d5b7b28 |
 | Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes | stitched outside the flow, 58bc269 |
 | Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
-| Clock insertion and skew | 350 ps, 80 ps | not measured | no routed tree yet |
+| Clock insertion and skew | 350 ps, 80 ps | 435.8 ps and 70.6 ps at SS (miss), 266.0 and 40.1 at FF, trial tree on placement parasitics | run 5, 4ec2a27 |
 | Static IR drop | at most 3% per rail | not measured | no routed block yet |
 | Liberty models against the routed block | within 10 ps | not built | no routed block yet |
 | DRC, LVS, antennas | clean | not run | no routed block yet |
