@@ -459,8 +459,11 @@ counted at 3 mW.
 10. Clocking
 ============
 
-The clock enters at the west ``clk`` pin and runs east on a trunk on M6 and M7
-with a non-default rule, between the lanes and the macro row. The six macro
+The clock enters at the west ``clk`` pin and runs east on a trunk of three
+BUFx16f repeaters on M6 and M7, with a double-spacing rule, just under the
+macro row, to the centre of the sinks, where the tree is rooted. Each clock
+gate is split by location into copies that drive at most 20 registers within
+30 um, so the tree stops at the gates. The six macro
 clock pins are sinks of the same tree as the registers, on a branch balanced
 with them. Every register bank that loads only when its stage holds an ACK is
 clocked through an integrated clock gate whose enable is that stage's valid
@@ -477,7 +480,7 @@ below is for the slow corner.
    Level                       Budget
    ==========================  =========
    port buffer                 30 ps
-   trunk, 260 um on M6 and M7  120 ps
+   trunk, 150 um on M6 and M7  120 ps
    branch buffers              70 ps
    leaf buffers                60 ps
    clock gate                  40 ps
