@@ -64,6 +64,20 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 Each stage runs again only when the content of its inputs changes.
 
+## Own checks
+
+The project's own scripts cover what `signoff` does not measure. Each was
+seen to fail once on a bad input, as listed below.
+
+| Script | Checks | Seen to fail on |
+|---|---|---|
+| `scripts/check_floorplan.py` | utilization over the L, empty notch, pins, macros, layers | a database with one macro turned to R0 |
+| `scripts/scan_shift_sim.py` | every chain shifts, balance within 5% | a netlist with one scan input moved to the next stage |
+| `scripts/xcheck_reset.py` | no unknown control output after reset | RTL with one valid bit's reset removed |
+| `scripts/clock_report.tcl` | insertion and skew at SS, TT and FF | a 40 ps limit, and the run 5 tree at SS |
+| `scripts/vt_share.tcl` | SLVT share at most 32% | a copy with half the cells swapped to SLVT |
+| `scripts/check_views.tcl` | Liberty arcs against the routed block | a 2 ps tolerance on a small test block |
+
 ## Documents
 
 - [Specification](doc/specification.rst): formats, pipeline, memories,
