@@ -79,7 +79,7 @@ says which run showed it.
      - The platform bars scan and clock-gate cells and has no test_cell groups, so no chain is built.
      - The project's own scripts swap flip-flops for SDFH cells and stitch eight chains with a lockup latch.
      - scan shift simulation and chain balance on the final netlist
-     - open: passes on a stitched full-size netlist outside the main flow, not yet on a final netlist
+     - open: passes on a stitched full-size netlist outside the main flow. In the main flow the placer stalled on the unbuffered scan enable (run 6)
    * - R10
      - serious
      - Macros in R0 put their clock pins 84 um up the channel, about 100 ps late against the flops, with hold padding on 828 inputs.

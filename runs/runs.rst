@@ -21,6 +21,7 @@ figure that the run's stage does not give.
    3    9432798     place    -121.6       -3.27      -22.0      --        --        52%   111,195     003_phase_copies.rst
    4    d5b7b28     place    -1.9         -0.002     -22.3      8.75      --        51%   107,258     004_outline_and_repair.rst
    5    4ec2a27     cts      -81.3        -9.72      +8.1       --        --        --    --          005_cts_trial.rst
+   6    4ec2a27     gpl      --           --         --         --        --        --    --          006_scan_in_flow.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate. Cells are

@@ -8,8 +8,9 @@ one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
 The design is **not signed off**. It is placed at full size, with setup
-within 2 ps of the 1.111 ns period at the slow corner, and has not yet been
-through the clock tree, routing or the full sign-off run.
+within 2 ps of the 1.111 ns period at the slow corner, but without scan
+flip-flops in the main flow yet, and has not been through the clock tree,
+routing or the full sign-off run.
 
 ![Placement of run 4](runs/pictures/place_run3.png)
 
@@ -31,7 +32,7 @@ Each figure names the run that gave it. The runs are listed in
 | Starting utilization | 54% | 53.5% outline, 51.4% placed | run 4, d5b7b28 |
 | SLVT share | at most 32% of cells | 16.1% after placement | run 4, d5b7b28 |
 | Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, d5b7b28 |
-| Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes | stitched outside the flow, 58bc269 |
+| Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes, on a netlist stitched outside the main flow; in the flow the placer stalled on the scan enable | 58bc269; run 6, 4ec2a27 |
 | Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
 | Clock insertion and skew | 350 ps, 80 ps | 435.8 ps and 70.6 ps at SS (miss), 266.0 and 40.1 at FF, trial tree on placement parasitics | run 5, 4ec2a27 |
 | Static IR drop | at most 3% per rail | not measured | no routed block yet |
