@@ -21,11 +21,11 @@ Each figure names the run that gave it. The runs are listed in
 
 | Target | Limit | Figure | Run, commit |
 |---|---|---|---|
-| Throughput | 500 ACKs per 1,000 cycles | 500 | bench `test=workload`, b6bdc46 |
-| Latency, ACK register to update register | at most 48 cycles | 40 | bench, b6bdc46 |
-| Bench, 11 runs against the reference model | all pass | all pass | `make function`, b6bdc46 |
-| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | `make function`, b6bdc46 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `make function`, b6bdc46 |
+| Throughput | 500 ACKs per 1,000 cycles | 500 | bench `test=workload`, 85da1c8 |
+| Latency, ACK register to update register | at most 48 cycles | 40 | bench, 85da1c8 |
+| Bench, 11 runs against the reference model | all pass | all pass | `make function`, 85da1c8 |
+| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | `make function`, 85da1c8 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `make function`, 85da1c8 |
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | WNS -1.9 ps, TNS -1.9 ps after placement | run 4, d5b7b28 |
 | Hold at SS and FF | >= 0 | -22.3 ps at FF after placement, ideal clock; hold repair belongs to the tree stage, not yet run | run 4, d5b7b28 |
 | Synthesized cells | about 49,000 (estimate) | 110,813 | run 4, d5b7b28 |
@@ -33,7 +33,7 @@ Each figure names the run that gave it. The runs are listed in
 | SLVT share | at most 32% of cells | 16.1% after placement | run 4, d5b7b28 |
 | Port budgets, uncertainty, derates in the SDC | as specified | early sign-off passes | run 4, d5b7b28 |
 | Scan chains | 8, balanced within 5% | 1,671 to 1,672 stages, shift simulation passes, on a netlist stitched outside the main flow; in the flow the placer stalled on the scan enable | 58bc269; run 6, 4ec2a27 |
-| Reset X check | no unknown control output | passes | `make xcheck`, 58bc269 |
+| Reset X check | no unknown control output | passes | `make xcheck`, 85da1c8 |
 | Clock insertion and skew | 350 ps, 80 ps | 435.8 ps and 70.6 ps at SS (miss), 266.0 and 40.1 at FF, trial tree on placement parasitics | run 5, 4ec2a27 |
 | Static IR drop | at most 3% per rail | not measured | no routed block yet |
 | Liberty models against the routed block | within 10 ps | not built | no routed block yet |
