@@ -1,0 +1,72 @@
+.. ============================================================================
+.. verification.rst           Testbench runs and known gaps
+.. ============================================================================
+
+==============================
+Ferrara-CCE Verification
+==============================
+
+1. Testbench
+============
+
+The testbench (``tb/ferrara_cce_tb.v``) drives the ports only and compares
+every update, in order, with the output of the Python reference model
+(``model/cce_model.py``), whose vectors ``model/make_cases.py`` writes to
+``tests/cases``. Both were written from the Ferrara-CCE Specification and the
+Ferrara-CCE Interface Specification. The runs are listed below.
+
+.. table:: Testbench runs
+
+   =================  ==========================================================
+   Run                Covers
+   =================  ==========================================================
+   ``workload``       640 ACKs at full rate over 96 flows in both banks,
+                      throughput and power activity
+   ``clear``          FLOW_CLEAR against an ACK of its flow in flight, reuse of
+                      the flow, refused indices, a clear during a commit
+   ``distance``       ACKs of one flow at every distance from 1 to 21, hop 4
+                      the bottleneck
+   ``distance_gaps``  the same distances with empty slots and other flows
+                      between
+   ``bank``           ACKs of one bank 19 and 20 slots apart, same and other
+                      flows
+   ``commit``         COMMIT in mid-traffic, writes during a load, two COMMITs
+   ``reset_commit``   COMMIT before, during and just after a core reset
+   ``core_reset``     core reset in mid-traffic, access in the first cycle
+                      after it, a clear pending at the reset
+   ``apb_reset``      APB reset in mid-traffic and during a commit, access in
+                      the first cycle after it
+   ``errors``         saturation, wrap, zero differences, drops, stage limit,
+                      quotient truncation in every lane
+   ``registers``      reset values, error responses, field widths
+   =================  ==========================================================
+
+A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
+register unknown and checks that no control output is unknown after reset.
+
+2. Surviving Mutants
+====================
+
+Two mutants of the sign-off's draw survive, and no test at the ports can
+catch them, for the reasons below. Both stay listed.
+
+* The sweep's data for macro C with one bit inverted. After the sweep every
+  flow is unseen, and the first ACK of an unseen flow replaces every field
+  of C before any later ACK reads it, so the swept contents of C are never
+  used.
+* The start condition of a clear request stuck at 1. It lets a clear left
+  pending across a short core reset be taken in the first slot after the
+  reset, when every flow is unseen anyway, and lets a request that arrives
+  in the 16 cycles before ``ack_ready`` rises take the first slot instead of
+  the second, which the interface leaves free.
+
+3. Known Gaps
+=============
+
+The following are not tested:
+
+* the values loaded when an APB reset meets a commit load (the bench checks
+  only that traffic goes on)
+* a FLOW_CLEAR interrupted by an APB reset
+* the wrap of DROP_COUNT
+* FLOWS other than 512

@@ -87,4 +87,6 @@ seen to fail once on a bad input, as listed below.
   collision.
 - [Design review](doc/design_review.rst): findings and the runs that cover
   them.
+- [Verification](doc/verification.rst): testbench runs, surviving mutants and
+  known gaps.
 - [Integration notes](doc/integration.rst).
