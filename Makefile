@@ -29,9 +29,9 @@ ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the hash of the stage before. Synthesis reads the settings above the
 # floorplan section only.
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.v)) constraints/func.sdc
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv flow/scan_replace.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl \
+PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl flow/scan_stitch.tcl \
                     flow/post_detail_place.tcl
 
 SYNTH_SETTINGS   := sed '/^\# Floorplan/,$$d' flow/config.mk

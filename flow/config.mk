@@ -64,6 +64,10 @@ export DIE_AREA            = 0 0 318.60 159.30
 export CORE_AREA           = 1.08 0.54 317.52 158.76
 export OUTLINE_CELL_AREA   = 15267.7
 
+# Scan flip-flops replace the plain ones once the floorplan exists, with
+# their scan inputs tied and their scan enables open until the stitching
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export PIN_TABLE           = $(FLOW_DIR)/pins.csv
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -85,6 +89,9 @@ export PLACE_DENSITY         = 0.62
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/guides.tcl
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -skip_nesterov_place
 
+# Chains and the scan enable tree are built by location once the global
+# placement exists
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_report.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 

@@ -43,7 +43,7 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 # A clock gate whose registers are spread over the block is split into copies,
 # each placed among a group of at most 20 registers within a half perimeter of
 # 30 um, so that every gate sits near its leaves and drives them without a
-# buffer. Every copy is an ICGx2, for the drive that its group's wire needs.
+# buffer. Every copy is an SLVT ICGx2, for the drive that its group's wire needs.
 proc split_sinks {sinks limit span} {
   set xs [lmap iterm $sinks {[$iterm getBBox] xCenter}]
   set ys [lmap iterm $sinks {[$iterm getBBox] yCenter}]
@@ -63,7 +63,7 @@ proc split_sinks {sinks limit span} {
 }
 
 set gate_limit  20
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set gates_before 0
 set gates_after  0
 set ::gated_nets {}
@@ -146,7 +146,7 @@ set trunk_start [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
 # One strong buffer at the pin, then one about every 100 um to the trunk end.
 # Each trunk net has a single load, so the tree builder passes it unchanged and
 # builds the tree from the last one.
-set trunk_cell     BUFx16f_ASAP7_75t_L
+set trunk_cell     BUFx16f_ASAP7_75t_SL
 set trunk_spacing  100.0
 set trunk_segments [expr {max(1, int(ceil(($trunk_end - $trunk_start) / $trunk_spacing)))}]
 set net_name [$clock_net getName]
@@ -181,16 +181,19 @@ foreach net_name $::clock_trunk_nets {
 puts [format "cts: trunk of %d buffers from x %.1f to %.1f um at y %.1f um" \
   [expr {$trunk_segments + 1}] $trunk_start $trunk_end $trunk_y]
 
-# Tree builder settings, LVT buffers only
-# The SLVT buffers are barred while the tree is built, clock net repair
-# included, and freed again before timing repair.
-set ::slvt_clock_cells [get_lib_cells {*/BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL}]
-set_dont_use $::slvt_clock_cells
-# The clock gates count as macro sinks. They are clustered by eight within
-# 25 um, so that one leaf buffer drives a few nearby gates.
+# Tree builder settings, SLVT buffers only
+# With LVT clock cells the insertion delay at SS was 436 ps against the
+# 350 ps limit (run 5), about eleven stages of 30 ps. The trunk, the tree, the
+# clock gate copies and the balancing buffers are SLVT. The LVT and RVT
+# buffers and inverters are barred while the tree is built, clock net repair
+# included, and freed again before timing repair. The clock cells are a few
+# hundred of the block's cells, far inside the 32% SLVT share.
+set ::barred_clock_cells [get_lib_cells {*/BUF*_ASAP7_75t_L */INV*_ASAP7_75t_L
+                                         */BUF*_ASAP7_75t_R */INV*_ASAP7_75t_R}]
+set_dont_use $::barred_clock_cells
 set_cts_config \
-  -buf_list                      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf                      BUFx16f_ASAP7_75t_L \
+  -buf_list                      {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf                      BUFx16f_ASAP7_75t_SL \
   -apply_ndr                     root_only \
   -macro_clustering_size         8 \
   -macro_clustering_max_diameter 25
@@ -259,7 +262,7 @@ estimate_parasitics -placement
 # clock-gated branches, and may overshoot. The chain is shortened, or
 # lengthened, until the mean latency of the ungated registers is within half a
 # stage of the gated ones.
-set chain_cell BUFx16f_ASAP7_75t_L
+set chain_cell BUFx16f_ASAP7_75t_SL
 for {set round 0} {$round < 20} {incr round} {
   lassign [clock_sinks $root_net] ungated_nets ungated gated
   if {[llength $ungated] == 0 || [llength $gated] == 0} {
@@ -429,7 +432,7 @@ foreach entry $::sram_clock_pins {
   puts [format "cts: %s/%s at %.1f ps, registers at %.1f ps" $inst_name $pin_name \
     [clock_arrival [$block findInst $inst_name] $pin_name] $target]
 }
-unset_dont_use $::slvt_clock_cells
+unset_dont_use $::barred_clock_cells
 
 # Constraints again, with the tree built
 # Port budgets count from the mean clock arrival, which the SDC reads from the
@@ -437,6 +440,18 @@ unset_dont_use $::slvt_clock_cells
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+
+# Scan controls free for the repair
+# The functional constraints hold scan_en and scan_mode at 0, which leaves
+# every scan input untimed, so hold repair would pass over the shift paths
+# that the shift mode then checks at the fast corner. For the repair from
+# here on, and in the constraints that the flow writes for its later stages,
+# both controls are free: each scan flip-flop is timed through its data and
+# its scan input at the functional clock. The paths from the two ports
+# themselves are false, since every sign-off mode holds the ports constant
+# (0 in func, 1 in shift) and times none of them.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # Setup and hold repair at both corners

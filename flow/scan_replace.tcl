@@ -21,7 +21,9 @@ set scan_en_net [$scan_en_port getNet]
 
 # SI is tied to the cell's own QN until the chains are stitched after global
 # placement. That keeps every input driven and adds no net that would pull
-# cells together or load scan_en twice.
+# cells together. SE stays open until then too: on one net of some 14,000
+# pins the placer's timing-driven trial repair made no progress in 20 minutes
+# (run 6). The stitching builds the scan enable tree by location.
 set swapped       0
 set swapped_by_master {}
 set already_scan  0
@@ -56,7 +58,6 @@ foreach inst [$block getInsts] {
   if { [[$new_inst findITerm QN] getNet] == "NULL" } {
     [$new_inst findITerm QN] connect [odb::dbNet_create $block "${name}_qn"]
   }
-  [$new_inst findITerm SE] connect $scan_en_net
   [$new_inst findITerm SI] connect [[$new_inst findITerm QN] getNet]
   if { [$inst getGroup] != "NULL" } {
     [$inst getGroup] addInst $new_inst

@@ -367,6 +367,93 @@ for { set k 0 } { $k < $chain_count } { incr k } {
 }
 close $file
 
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The scan flip-flops come from the swap with SE open, and the clock gates'
+# SE pins hang on scan_en directly. Here every SE pin joins a leaf buffer by
+# location, the leaf buffers join branch buffers by location, and the branch
+# buffers hang on scan_en. Each group is split in two along its longer side
+# until it has at most the given number of pins within the given half
+# perimeter, and its buffer goes to the centre of its pins. The detailed
+# placement legalises the buffers, and the resizer repairs what slew remains.
+proc scan_split { pins limit span } {
+  set xs [lmap pin $pins { [$pin getBBox] xCenter }]
+  set ys [lmap pin $pins { [$pin getBBox] yCenter }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $pins] == 1 || ([llength $pins] <= $limit && $width + $height <= $span) } {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr { $width >= $height ? $x : $y }] $pin]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [scan_split [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+                 [scan_split [lrange $sorted $half end] $limit $span]]
+}
+
+proc scan_buffer_level { block master pins limit span prefix } {
+  set inputs {}
+  set index 0
+  foreach group [scan_split $pins $limit $span] {
+    set xs [lmap pin $group { [$pin getBBox] xCenter }]
+    set ys [lmap pin $group { [$pin getBBox] yCenter }]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    scan_place_near $buffer [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+                            [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set scan_en_port [$block findBTerm scan_en]
+if { $scan_en_port == "NULL" || [$scan_en_port getNet] == "NULL" } {
+  error "scan_stitch: port scan_en missing or unconnected"
+}
+set scan_en_net [$scan_en_port getNet]
+set enable_pins {}
+set gate_pins 0
+foreach flop $flops {
+  set pin [[lindex $flop 0] findITerm SE]
+  if { [$pin getNet] != "NULL" } {
+    error "scan_stitch: SE of [[lindex $flop 0] getName] is connected already"
+  }
+  lappend enable_pins $pin
+}
+foreach iterm [$scan_en_net getITerms] {
+  if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    lappend enable_pins $iterm
+    incr gate_pins
+  }
+}
+set leaf_master   [$db findMaster BUFx4f_ASAP7_75t_$vt]
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_$vt]
+if { $leaf_master == "NULL" || $branch_master == "NULL" } {
+  error "scan_stitch: scan enable buffers of flavour $vt are not loaded"
+}
+set leaf_inputs   [scan_buffer_level $block $leaf_master $enable_pins 24 [expr { 40 * [$block getDbUnitsPerMicron] }] scan_en_leaf]
+set branch_inputs [scan_buffer_level $block $branch_master $leaf_inputs 24 [expr { 150 * [$block getDbUnitsPerMicron] }] scan_en_branch]
+foreach pin $branch_inputs {
+  $pin connect $scan_en_net
+}
+set scan_en_loads 0
+foreach iterm [$scan_en_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    incr scan_en_loads
+  }
+}
+
 puts "scan_stitch: [llength $flops] scan flip-flops in $chain_count chains"
 foreach domain $domain_order {
   puts [format "scan_stitch:   clock %-10s %6d flip-flops, serpentine bands of %.2f um" $domain \
@@ -382,4 +469,6 @@ puts "scan_stitch: [llength $lockups] lockup latches, [dict size $first_stages] 
 foreach lockup $lockups {
   puts "scan_stitch:   lockup $lockup"
 }
+puts "scan_stitch: scan enable tree: [llength $enable_pins] SE pins ($gate_pins on clock gates),\
+  [llength $leaf_inputs] leaf buffers, [llength $branch_inputs] branch buffers, $scan_en_loads loads on scan_en"
 puts "scan_stitch: chains written to $chain_file"

@@ -292,6 +292,173 @@ report("routing layers", settings_ok and not high_wires and grid_top == levels[S
        f"signals {low} to {high}, {len(high_wires)} signal nets above {TOP_SIGNAL_LAYER}, "
        f"grid up to {[n for n, v in levels.items() if v == grid_top]}")
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is traced from its scan_in port through buffers, scan inputs and
+# lockup latches to its scan_out port. Every scan flip-flop must lie on one
+# chain, the chains must be balanced within 5% of the shortest, a lockup latch
+# must stand wherever a chain changes clock, no chain may end on a
+# synchronizer's first stage, and every scan enable must reach scan_en.
+SCAN_CHAINS = 8
+SCAN_BALANCE = 0.05
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+
+
+def master_name(inst):
+    return inst.getMaster().getName()
+
+
+def output_iterm(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def forward(net, seen):
+    """Chain successors of a net: scan inputs, lockup latch inputs and output
+    ports, through buffers."""
+    found = []
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(("port", bterm.getName(), None))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = master_name(inst)
+            pin = iterm.getMTerm().getName()
+            if name.startswith("SDFH") and pin == "SI":
+                found.append(("flop", inst.getName(), inst))
+            elif name.startswith("DLL") and pin == "D":
+                found.append(("lockup", inst.getName(), inst))
+            elif PASS_THROUGH.match(name):
+                out = output_iterm(inst)
+                if out is not None:
+                    stack.append(out.getNet())
+    return found
+
+
+def clock_root(inst, cache={}):
+    net = inst.findITerm("CLK").getNet()
+    path = []
+    root = None
+    while net is not None and root is None:
+        if net.getId() in cache:
+            root = cache[net.getId()]
+            break
+        path.append(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                root = bterm.getName()
+        if root is not None:
+            break
+        driver = driver_of(net)
+        if driver is None:
+            root = "undriven"
+            break
+        source = driver.getInst()
+        pin = "CLK" if master_name(source).startswith("ICG") else "A"
+        if source.findITerm(pin) is None:
+            root = f"driven by {master_name(source)}"
+            break
+        net = source.findITerm(pin).getNet()
+    for net_id in path:
+        cache[net_id] = root
+    return root
+
+
+def reaches_port(net, port):
+    while net is not None:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not PASS_THROUGH.match(master_name(driver.getInst())):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
+scan_flops = {inst.getName(): inst for inst in block.getInsts() if master_name(inst).startswith("SDFH")}
+plain_flops = [inst.getName() for inst in block.getInsts()
+               if not inst.getMaster().isBlock() and inst.getMaster().isSequential()
+               and not re.match(r"^(SDFH|ICG|DLL)", master_name(inst))]
+problems = []
+lengths = []
+on_chain = set()
+lockups = 0
+for chain in range(SCAN_CHAINS):
+    port = block.findBTerm(f"scan_in[{chain}]")
+    if port is None or port.getNet() is None:
+        problems.append(f"scan_in[{chain}] missing or open")
+        continue
+    seen = set()
+    successors = forward(port.getNet(), seen)
+    length = 0
+    previous = None
+    pending_lockup = False
+    while True:
+        if len(successors) != 1:
+            problems.append(f"chain {chain} forks or breaks after {length} stages: "
+                            f"{[name for kind, name, inst in successors][:3]}")
+            break
+        kind, name, inst = successors[0]
+        if kind == "port":
+            if name != f"scan_out[{chain}]":
+                problems.append(f"chain {chain} ends on {name}")
+            elif previous is not None and re.search(r"first_stage", previous.getName()):
+                problems.append(f"chain {chain} ends on synchronizer stage {previous.getName()}")
+            break
+        if kind == "lockup":
+            lockups += 1
+            pending_lockup = True
+            successors = forward(inst.findITerm("Q").getNet(), seen)
+            continue
+        if name in on_chain:
+            problems.append(f"{name} is on a chain twice")
+            break
+        if previous is not None and clock_root(previous) != clock_root(inst) and not pending_lockup:
+            problems.append(f"chain {chain} passes from {clock_root(previous)} to {clock_root(inst)} "
+                            f"without a lockup latch at {name}")
+        on_chain.add(name)
+        length += 1
+        previous = inst
+        pending_lockup = False
+        successors = forward(inst.findITerm("QN").getNet(), seen)
+    lengths.append(length)
+
+off_chain = [name for name in scan_flops if name not in on_chain]
+if off_chain:
+    problems.append(f"{len(off_chain)} scan flip-flops on no chain, first {off_chain[0]}")
+if plain_flops:
+    problems.append(f"{len(plain_flops)} flip-flops without scan, first {plain_flops[0]}")
+if not scan_flops:
+    problems.append("no scan flip-flop")
+if lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) > SCAN_BALANCE * min(lengths):
+    problems.append(f"chains of {min(lengths)} to {max(lengths)} exceed the {SCAN_BALANCE:.0%} balance")
+loose_enables = [name for name, inst in scan_flops.items()
+                 if not reaches_port(inst.findITerm("SE").getNet(), "scan_en")]
+if loose_enables:
+    problems.append(f"{len(loose_enables)} scan enables do not reach scan_en, first {loose_enables[0]}")
+report("scan chains", not problems,
+       f"{len(scan_flops)} scan flip-flops, chains {lengths}, {lockups} lockup latches"
+       + (f"; {problems[:4]}" if problems else ""))
+
 print(f"CHECK FLOORPLAN {'FAIL' if failures else 'PASS'}"
       + (f" ({', '.join(failures)})" if failures else ""))
 sys.exit(1 if failures else 0)
