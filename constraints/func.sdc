@@ -80,13 +80,27 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
+# Every port has a budget in every mode, so the scan ports carry the same
+# budgets here as the interfaces of their domains; a chain may start or end
+# in either domain, so each is timed against both clocks.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_edge -max 445  $scan_inputs
+set_input_delay  {*}$core_edge -min 0    $scan_inputs
+set_input_delay  {*}$apb_edge  -max 2500 $scan_inputs -add_delay
+set_input_delay  {*}$apb_edge  -min 0    $scan_inputs -add_delay
+set_output_delay {*}$core_edge -max 445  $scan_outputs
+set_output_delay {*}$core_edge -min 0    $scan_outputs
+set_output_delay {*}$apb_edge  -max 2500 $scan_outputs -add_delay
+set_output_delay {*}$apb_edge  -min 0    $scan_outputs -add_delay
+
 # In mission mode scan_en holds 0, so scan_in reaches only scan inputs that
 # the flip-flops' muxes do not select, and scan_out, the QN of a chain's last
-# flip-flop, is read by nothing outside scan shift. Their paths carry no data
+# flip-flop, is read by nothing outside scan shift. These paths carry no data
 # in this mode and are false; the shift mode times them with the tester's
 # budgets.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+set_false_path -from $scan_inputs
+set_false_path -to   $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -22,6 +22,9 @@ figure that the run's stage does not give.
    4    d5b7b28     place    -1.9         -0.002     -22.3      8.75      --        51%   107,258     004_outline_and_repair.rst
    5    4ec2a27     cts      -81.3        -9.72      +8.1       --        --        --    --          005_cts_trial.rst
    6    4ec2a27     gpl      --           --         --         --        --        --    --          006_scan_in_flow.rst
+   7    ab412c2     cts      -1.32        --         +13.27     0         --        --    --          007_slvt_tree.rst
+   8    ab412c2     place    -152         --         --         --        --        --    --          008_scan_port_constraints.rst
+   9    ab412c2     place    -2.2         -0.003     --         --        --        --    --          009_scan_placed.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate. Cells are
