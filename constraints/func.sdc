@@ -96,11 +96,15 @@ set_output_delay {*}$apb_edge  -min 0    $scan_outputs -add_delay
 
 # In mission mode scan_en holds 0, so scan_in reaches only scan inputs that
 # the flip-flops' muxes do not select, and scan_out, the QN of a chain's last
-# flip-flop, is read by nothing outside scan shift. These paths carry no data
-# in this mode and are false; the shift mode times them with the tester's
-# budgets.
-set_false_path -from $scan_inputs
-set_false_path -to   $scan_outputs
+# flip-flop, is read by nothing outside scan shift (Ferrara-CCE Interface
+# Specification, section 7, Scan).
+# Their setup paths carry no data in this mode and are false; the
+# bench drives scan_in with a changing pattern and compares every output with
+# the model, which asserts the first. The hold checks stay, as they are the
+# same checks as in scan shift, and the shift mode times both with the
+# tester's budgets.
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to   $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

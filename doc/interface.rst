@@ -244,3 +244,9 @@ shifts, ``scan_in[k]`` feeds chain k and ``scan_out[k]`` is its last stage.
 The chains invert, because the library's scan flip-flop has only an inverted
 output, so a pattern appears at ``scan_out`` inverted where a chain has an
 odd number of stages.
+
+In functional use ``scan_in`` may change at any time and has no effect on any
+other output or register, and ``scan_out`` shows the inverted state of each
+chain's last flip-flop and carries no defined value: a system reads it only
+in scan shift. The ports keep their domains' timing budgets in both modes,
+but only scan shift times their setup paths.
