@@ -80,31 +80,19 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Every port has a budget in every mode, so the scan ports carry the same
-# budgets here as the interfaces of their domains; a chain may start or end
-# in either domain, so each is timed against both clocks.
+# Every port has a budget in every mode. The scan ports are timed against the
+# core clock with the core interface budget: the chains start in the core
+# domain, and a chain end in the APB domain reaches scan_out through the
+# bounded crossing below. In functional use scan_in has no effect and
+# scan_out no defined value (Ferrara-CCE Interface Specification, section 7,
+# Scan), so these budgets only keep the paths short; the shift mode times
+# them with the tester's budgets.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_edge -max 445  $scan_inputs
-set_input_delay  {*}$core_edge -min 0    $scan_inputs
-set_input_delay  {*}$apb_edge  -max 2500 $scan_inputs -add_delay
-set_input_delay  {*}$apb_edge  -min 0    $scan_inputs -add_delay
-set_output_delay {*}$core_edge -max 445  $scan_outputs
-set_output_delay {*}$core_edge -min 0    $scan_outputs
-set_output_delay {*}$apb_edge  -max 2500 $scan_outputs -add_delay
-set_output_delay {*}$apb_edge  -min 0    $scan_outputs -add_delay
-
-# In mission mode scan_en holds 0, so scan_in reaches only scan inputs that
-# the flip-flops' muxes do not select, and scan_out, the QN of a chain's last
-# flip-flop, is read by nothing outside scan shift (Ferrara-CCE Interface
-# Specification, section 7, Scan).
-# Their setup paths carry no data in this mode and are false; the
-# bench drives scan_in with a changing pattern and compares every output with
-# the model, which asserts the first. The hold checks stay, as they are the
-# same checks as in scan shift, and the shift mode times both with the
-# tester's budgets.
-set_false_path -setup -from $scan_inputs
-set_false_path -setup -to   $scan_outputs
+set_input_delay  {*}$core_edge -max 445 $scan_inputs
+set_input_delay  {*}$core_edge -min 0   $scan_inputs
+set_output_delay {*}$core_edge -max 445 $scan_outputs
+set_output_delay {*}$core_edge -min 0   $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

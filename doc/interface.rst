@@ -248,5 +248,5 @@ odd number of stages.
 In functional use ``scan_in`` may change at any time and has no effect on any
 other output or register, and ``scan_out`` shows the inverted state of each
 chain's last flip-flop and carries no defined value: a system reads it only
-in scan shift. The ports keep their domains' timing budgets in both modes,
-but only scan shift times their setup paths.
+in scan shift. In functional use both are timed against ``clk`` with the
+budgets of the ACK bus; scan shift times them with the tester's.

@@ -113,6 +113,13 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $gates_before clock gates split into $gates_after"
 
+# Copies legalised before the tree
+# Each copy was put at the centre of its group, where another copy or cell
+# may stand. The tree builder takes a sink by its location, and in run 10 it
+# dropped one of two copies at one point (1197 sinks in, 1196 in the tree),
+# which left that copy's clock pin unconnected.
+detailed_placement
+
 # Each gate drives its group directly, so the tree builder stops at the gates
 set ::gated_nets [lsort -unique $::gated_nets]
 foreach net $::gated_nets {
@@ -254,6 +261,29 @@ proc clock_sinks {root_net} {
   return [list $ungated_nets $ungated $gated]
 }
 
+# Every clock pin on a net
+# A register or clock gate whose clock pin the tree left open stops the run.
+# The SRAM clock pins are open until they are hung on the tree below, and are
+# checked once they are.
+proc open_clock_pins {block with_macros} {
+  set open {}
+  foreach inst [$block getInsts] {
+    if {!$with_macros && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" &&
+          [[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "cts: [llength $open] clock pins left open: [lrange $open 0 9]"
+  }
+}
+open_clock_pins $block 0
+
 set root_net [$block findNet [lindex $::clock_trunk_nets end]]
 estimate_parasitics -placement
 
@@ -360,33 +390,29 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of the leaf kind at its clock pin, fed from the same
-# net as the nearest ungated leaf buffer, so that it sits at the registers'
-# depth on the balanced register tree.
-lassign [clock_sinks $root_net] ungated_nets ungated gated
+# SRAM clock pins onto the clock gate tree
+# Each SRAM gets a buffer of the leaf kind at its clock pin, fed from the
+# output of the nearest leaf buffer that drives clock gates, so that the SRAM
+# sits beside the clock gates and its buffer stands in for a gate's delay.
+# The ungated register tree has too few leaves near the macro row: fed from
+# the nearest of them, 72 um away, the SRAM clocks came 16 to 41 ps after the
+# register mean (run 10 trial), against 2 to 20 ps in run 7.
 set leaves {}
-foreach iterm $ungated {
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]] ||
-      [[$driver getInst] getSourceType] ne "TIMING"} {
+foreach net $::gated_nets {
+  set gate [[$net getFirstOutput] getInst]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL"} {
     continue
   }
-  # A leaf buffer drives registers only
-  set leaf 1
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ([is_buffer [$load getInst]] ||
-                                  [regexp {^ICG} [[[$load getInst] getMaster] getName]])} {
-      set leaf 0
-    }
-  }
-  if {$leaf} {
-    dict set leaves [$driver getInst] 1
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] in {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} &&
+      [$inst getSourceType] eq "TIMING"} {
+    dict set leaves $inst 1
   }
 }
 if {[dict size $leaves] == 0} {
-  error "cts: no ungated leaf buffer below [$root_net getName]"
+  error "cts: no leaf buffer drives a clock gate below [$root_net getName]"
 }
 
 foreach entry $::sram_clock_pins {
@@ -405,7 +431,7 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set feed_net [[$nearest findITerm A] getNet]
+  set feed_net [[$nearest findITerm Y] getNet]
 
   regsub -all {[^A-Za-z0-9_]} $inst_name _ name
   set buffer [odb::dbInst_create $block [$nearest getMaster] clk_sram_buffer_$name]
@@ -433,6 +459,7 @@ foreach entry $::sram_clock_pins {
     [clock_arrival [$block findInst $inst_name] $pin_name] $target]
 }
 unset_dont_use $::barred_clock_cells
+open_clock_pins $block 1
 
 # Constraints again, with the tree built
 # Port budgets count from the mean clock arrival, which the SDC reads from the
