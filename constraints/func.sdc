@@ -80,19 +80,15 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Every port has a budget in every mode. The scan ports are timed against the
-# core clock with the core interface budget: the chains start in the core
-# domain, and a chain end in the APB domain reaches scan_out through the
-# bounded crossing below. In functional use scan_in has no effect and
-# scan_out no defined value (Ferrara-CCE Interface Specification, section 7,
-# Scan), so these budgets only keep the paths short; the shift mode times
-# them with the tester's budgets.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_edge -max 445 $scan_inputs
-set_input_delay  {*}$core_edge -min 0   $scan_inputs
-set_output_delay {*}$core_edge -max 445 $scan_outputs
-set_output_delay {*}$core_edge -min 0   $scan_outputs
+# In functional use scan_in has no effect and scan_out no defined value
+# (Ferrara-CCE Interface Specification, section 7, Scan), so the scan ports
+# have no interface budget in this mode. Like the resets, they are bounded to
+# one core clock period and have no hold check; the shift mode times them
+# with the tester's budgets.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 1111 -ignore_clock_latency -to   [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
