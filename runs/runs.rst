@@ -25,6 +25,7 @@ figure that the run's stage does not give.
    7    ab412c2     cts      -1.32        --         +13.27     0         --        --    --          007_slvt_tree.rst
    8    ab412c2     place    -152         --         --         --        --        --    --          008_scan_port_constraints.rst
    9    ab412c2     place    -2.2         -0.003     --         --        --        --    --          009_scan_placed.rst
+   10   6aa80a8     grt      +0.24        --         +15.0      0         --        --    --          010_tree_fixes.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate. Cells are
