@@ -46,3 +46,8 @@ With placement parasitics, the register clock latency at SS reached 357 ps
 (rising edge, 5% late derate included) against the 350 ps insertion limit,
 and the SRAM clock pins lay between 314 and 338 ps, with the register mean
 at 330 ps.
+
+Detailed routing started on 8 threads. Its first iteration ended with 27,492
+violations after 12 min 48 s, at a peak of 24.8 GB of memory. The run was
+stopped in the second iteration, since a second router of that size beside
+run 11's would not fit in the machine's 47 GB.
