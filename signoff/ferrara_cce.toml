@@ -46,12 +46,6 @@ modes  = ["func"]
 reason = "asynchronous resets, each sampled by a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "in scan shift the reset synchronizers are chain stages like any other flip-flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_ctrl/load_request*", "u_core_ctrl/commit_ack*", "u_core_ctrl/clear_ack*",
           "u_core_ctrl/drop_ack*", "u_core_ctrl/core_ready*", "u_regs/load_ack*",
