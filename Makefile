@@ -108,8 +108,10 @@ ci: function xcheck place check-floorplan early placed-checks
 CTS_INPUTS    := flow/config.mk flow/cts.tcl constraints/func.sdc
 ROUTE_INPUTS  := flow/config.mk flow/route.tcl
 FINISH_INPUTS := flow/config.mk flow/final.tcl
+ECO_INPUTS    := flow/config.mk flow/eco.tcl constraints/func.sdc
+FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
-.PHONY: cts route finish views check-views clock-report vt-share scan-sim signoff
+.PHONY: cts route finish eco views check-views clock-report vt-share scan-sim signoff
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,place,4_cts.odb)
@@ -120,40 +122,58 @@ route: cts
 finish: route
 	$(call run_stage,finish,$(FINISH_INPUTS),do-finish do-gds,route,6_final.odb)
 
+# Timing, slew, scan shift hold and port buffer repair on the routed block,
+# then the final report and GDS of the repaired block (flow variant eco)
+eco: finish
+	@mkdir -p $(STAMPS)
+	@hash=$$($(call content_hash,$(ECO_INPUTS),finish,)); \
+	if [ -f $(FLOW_WORK)/eco.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/eco.hash 2>/dev/null)" ]; then \
+	    echo "eco: up to date"; \
+	else \
+	    rm -f $(STAMPS)/eco.hash $(FLOW_WORK)/eco.odb; \
+	    ECO_INPUT=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL) \
+	        openroad -exit -threads $(NUM_CORES) flow/eco.tcl && \
+	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	    cp $(FINAL)/6_final.odb $(FLOW_WORK)/eco.odb && \
+	    echo "$$hash" > $(STAMPS)/eco.hash; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Hand-off views and the project's own checks on the routed block
 # ----------------------------------------------------------------------------
 
 VIEWS := build/views
 
-views: finish
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-	    CORNER=$$corner VIEWS=$(VIEWS) openroad -no_init -exit flow/views.tcl || exit 1; \
+	    CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
+	        openroad -no_init -exit flow/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ferrara_cce.gds
+	cp $(FINAL)/6_final.gds $(VIEWS)/ferrara_cce.gds
 
 check-views: views
 	for corner in SS TT FF; do \
-	    CORNER=$$corner VIEWS=$(VIEWS) openroad -no_init -exit scripts/check_views.tcl || exit 1; \
+	    CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
+	        openroad -no_init -exit scripts/check_views.tcl || exit 1; \
 	done
 
 clock-report: views
 	for corner in SS TT FF; do \
-	    CORNER=$$corner SPEF=$(VIEWS)/ferrara_cce_$$corner.spef \
+	    CORNER=$$corner ODB=$(FINAL)/6_final.odb SPEF=$(VIEWS)/ferrara_cce_$$corner.spef \
 	        openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-vt-share: finish
-	ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
+vt-share: eco
+	ODB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
 
-scan-sim: finish
-	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v \
+scan-sim: eco
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v \
 	    --chains $(RESULTS)/scan_chains.txt
 
 # The whole sign-off: every stage from a clean checkout, the command's full
 # run, and the project's own checks. It takes hours.
-signoff: finish views
+signoff: eco views
 	-signoff run signoff/ferrara_cce.toml -j $(NUM_CORES)
 	$(MAKE) check-views clock-report vt-share scan-sim xcheck
 

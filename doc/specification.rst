@@ -463,9 +463,11 @@ The clock enters at the west ``clk`` pin and runs east on a trunk of three
 BUFx16f repeaters on M6 and M7, with a double-spacing rule, just under the
 macro row, to the centre of the sinks, where the tree is rooted. Each clock
 gate is split by location into copies that drive at most 20 registers within
-30 um, so the tree stops at the gates. The six macro
-clock pins are sinks of the same tree as the registers, on a branch balanced
-with them. Every register bank that loads only when its stage holds an ACK is
+30 um, so the tree stops at the gates. The copies are legalised before the
+tree is built, so that no two share a location. Each of the six macro clock
+pins has a buffer of the leaf kind beside it, fed from the nearest leaf
+buffer that drives clock gates, so that the buffer stands in for a gate and
+the macro is clocked at the registers' depth. Every register bank that loads only when its stage holds an ACK is
 clocked through an integrated clock gate whose enable is that stage's valid
 bit and whose test enable is ``scan_en``.
 
@@ -514,8 +516,11 @@ mean clock arrival at the registers.
    static IR drop               at most 3% per rail
    ===========================  ==================================
 
-Only the crossings between ``clk`` and ``pclk`` and the asynchronous resets
-carry exceptions. Each is bounded by a maximum delay of one ``clk`` period.
+Only the crossings between ``clk`` and ``pclk``, the asynchronous resets and,
+in the functional mode, the scan ports carry exceptions. Each is bounded by a
+maximum delay of one ``clk`` period. In the functional mode ``scan_in`` has
+no effect and ``scan_out`` no defined value, so the scan ports have no
+interface budget there; the ``shift`` mode gives them the tester's.
 
 12. Scan
 ========

@@ -5,15 +5,17 @@
 include = "signoff/ferrara_cce.limits.toml"
 design  = "design.json"
 
-# The placed database stands in for the final one in continuous integration
+# The final block is the routed one after the ECO stage (flow variant eco).
+# The placed database stands in for it in continuous integration.
 [vars]
 results = "build/flow/results/asap7/ferrara_cce/base"
-odb     = "build/flow/results/asap7/ferrara_cce/base/6_final.odb"
+final   = "build/flow/results/asap7/ferrara_cce/eco"
+odb     = "build/flow/results/asap7/ferrara_cce/eco/6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$odb"
-gds   = "$results/6_final.gds"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
