@@ -18,7 +18,10 @@ proc setting {name default} {
 set input       [setting ECO_INPUT build/flow/results/asap7/ferrara_cce/base/6_final.odb]
 set results     [setting ECO_RESULTS build/flow/results/asap7/ferrara_cce/eco]
 set sdc         [setting SDC constraints/func.sdc]
-set setup_margin [setting SETUP_SLACK_MARGIN 0]
+# A setup margin, since the sign-off extracts the block on its own and its
+# figures differ from this session's by a few ps (run 11: -0.78 ps at the
+# sign-off, met here)
+set setup_margin [setting SETUP_SLACK_MARGIN 5]
 set hold_margin  [setting HOLD_SLACK_MARGIN 15]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -175,7 +178,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [sta::time_sta_ui [get_property $pin slew_max]])}]
+      # The property is in the libraries' unit, ps
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
   if {$worst > $slew_limit_ss} {
