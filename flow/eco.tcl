@@ -238,9 +238,24 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $touched nets changed"
 
 global_route -end_incremental
+
+# Every signal net routed again
+# With only the changed nets' wires taken off, the router of this OpenROAD
+# build stopped in its first iteration on a net whose kept wire no longer
+# connected (checkConnectivity break on apb_pwdata[7], then a segmentation
+# fault; run 11a). Every signal wire is therefore routed again from the
+# global routes, as in the routing stage, which converged on this block.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted signal nets to route again"
 
 # ----------------------------------------------------------------------------
 # Route, fill, supplies
