@@ -79,13 +79,13 @@ says which run showed it.
      - The platform bars scan and clock-gate cells and has no test_cell groups, so no chain is built.
      - The project's own scripts swap flip-flops for SDFH cells and stitch eight chains with a lockup latch.
      - scan shift simulation and chain balance on the final netlist
-     - open: passes on a stitched full-size netlist outside the main flow. In the main flow the placer stalled on the unbuffered scan enable (run 6)
+     - closed: run 11 stitches eight chains of 1,746 to 1,747 flip-flops in the main flow, with one lockup latch (clk to pclk) and a buffered scan enable tree; the shift simulation passes on the final netlist (3,510 cycles, every chain)
    * - R10
      - serious
      - Macros in R0 put their clock pins 84 um up the channel, about 100 ps late against the flops, with hold padding on 828 inputs.
      - R180 and MX pairs put clock and control pins at the channel mouth. The macro clock pins are sinks of the register tree.
      - clock report at SS, TT and FF
-     - open: in the trial tree of run 5 the SRAM clock pins arrive 11 to 20 ps after the register mean, not yet on a routed block
+     - closed: on the routed block of run 11 the SRAM clock pins arrive at 294.5 to 318.2 ps at SS, among the register means of 278.9 to 323.3 ps, with 44.4 ps of skew over all sinks (36.9 ps at TT, 33.6 ps at FF); functional hold passes at every corner in the sign-off
    * - R11
      - serious
      - The carried context and old C fields were left out of the size, about 5,000 flops.
@@ -97,7 +97,7 @@ says which run showed it.
      - Lanes packed under the macro row's west part at up to 84% density, with the region under the notch about 21% full.
      - Lanes run the full width of the south band. The loops sit in the east region beside C.
      - density map and congestion at placement
-     - open: in run 2 the area under the notch stayed nearly empty
+     - open: the guides hold weakly, and the area under the notch is lightly used in the routed block of run 11 (picture of run 11); global routing has no overflow (18.8% of resources used)
    * - R13
      - minor
      - The floorplan fits only 512 flows.
@@ -109,7 +109,7 @@ says which run showed it.
      - A clock trunk at the platform's clock RC costs about 382 ps to the output register.
      - Trunk on M6 and M7 with a non-default rule, and a latency budget per level.
      - clock report at SS
-     - open: the trial tree of run 5 has 435.8 ps of insertion at SS, over the 350 ps limit
+     - closed, narrowly: 348.4 ps at SS on the routed block of run 11 (latest late arrival with the 5% derate; 323.3 ps as the mean of early and late arrival), against 350 ps. On run 10's placement estimates the latest path took about 119 ps to the tree root (pin and trunk), 128 ps in four tree levels, 45 ps in the leaf buffer and 41 ps in the clock gate
    * - R15
      - serious
      - QUEUE_RECIP in Q0.16 is 0 for any round trip above 2.6 us at 200G, so queues add nothing to u.

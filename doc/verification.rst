@@ -44,6 +44,21 @@ Ferrara-CCE Interface Specification. The runs are listed below.
 A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
 register unknown and checks that no control output is unknown after reset.
 
+The bench holds ``scan_en`` and ``scan_mode`` at 0 and drives ``scan_in``
+with a pattern of its own that changes every cycle, so a path from
+``scan_in`` into the function would show as a mismatch against the model.
+In RTL the scan ports are not connected; the pattern reaches the scan
+multiplexers only in the gate-level runs on the final netlist.
+
+Sign-off run 11 (commit a08d516) ran the bench on the synthesized and the
+final netlist (22 of 22 runs pass), and compared the final netlist, with the
+scan controls at 0, with the synthesized netlist (every point proved) and
+with the RTL: 42,873 of 42,875 compare points are proved, and two
+(``u_core_ctrl.clear_flow[9]`` and ``u_regs.apb_clear_flow[9]``) rest on
+random runs of 20,000 cycles only. The scan shift simulation
+(``scripts/scan_shift_sim.py``) shifted a pattern through all eight chains of
+the final netlist of run 11 and checked it at ``scan_out``.
+
 2. Surviving Mutants
 ====================
 
@@ -70,3 +85,6 @@ The following are not tested:
 * a FLOW_CLEAR interrupted by an APB reset
 * the wrap of DROP_COUNT
 * FLOWS other than 512
+* the scan outputs in functional use, which the interface leaves undefined
+* two compare points of the RTL-to-netlist check, which rest on random
+  cycles rather than a proof (above)

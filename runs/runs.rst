@@ -26,7 +26,10 @@ figure that the run's stage does not give.
    8    ab412c2     place    -152         --         --         --        --        --    --          008_scan_port_constraints.rst
    9    ab412c2     place    -2.2         -0.003     --         --        --        --    --          009_scan_placed.rst
    10   6aa80a8     grt      +0.24        --         +15.0      0         --        --    --          010_tree_fixes.rst
+   11   ac5fe1b     final    -0.78        -0.001     +3.7       0         184       54%   110,807     011_first_full_pass.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
-Overflow at placement is the global placer's routing estimate. Cells are
-standard cells without fill, taps or macros.
+Overflow at placement is the global placer's routing estimate; from run 7 on
+it is the global router's. Cells are standard cells without fill, taps or
+macros, at synthesis from run 11 on. DRC counts the sign-off's judged markers
+in the windows it sampled. Hold is at the flow's fast corner.
