@@ -55,9 +55,11 @@ final netlist (22 of 22 runs pass), and compared the final netlist, with the
 scan controls at 0, with the synthesized netlist (every point proved) and
 with the RTL: 42,873 of 42,875 compare points are proved, and two
 (``u_core_ctrl.clear_flow[9]`` and ``u_regs.apb_clear_flow[9]``) rest on
-random runs of 20,000 cycles only. The scan shift simulation
-(``scripts/scan_shift_sim.py``) shifted a pattern through all eight chains of
-the final netlist of run 11 and checked it at ``scan_out``.
+random runs of 20,000 cycles only. The sign-off of run 11a (the block after
+the ECO stage) repeated these with the same results. The scan shift
+simulation (``scripts/scan_shift_sim.py``) shifted a pattern through all
+eight chains of the final netlists of runs 11 and 11a and checked it at
+``scan_out``.
 
 2. Surviving Mutants
 ====================
