@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl                    Power grid, M1 rails to the M9 mesh
+# pdn.tcl                    Power grid, M1 and M2 rails to the M9 mesh
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -19,13 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 4.000
 
-add_pdn_connect -grid core -layers {M1 M5}
+# The rails run on M1 and M2, as in the kit's own grid. Stacks from M1 rails
+# straight to the M5 straps put their V1 cuts within the corner spacing
+# (V1.S.3) of signal V1 cuts, 184 markers in run 11's sign-off.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays between these straps break the cut spacing of the
