@@ -28,7 +28,7 @@ ORFS        := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Each stage's hash covers its own inputs, its part of the flow settings and
 # the hash of the stage before. Synthesis reads the settings above the
 # floorplan section only.
-SYNTH_INPUTS     := $(sort $(wildcard rtl/*.v)) constraints/func.sdc
+SYNTH_INPUTS     := $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/repair_sdc.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.csv flow/scan_replace.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/config.mk flow/guides.tcl flow/place_report.tcl flow/scan_stitch.tcl \
@@ -62,6 +62,8 @@ all: place
 # ----------------------------------------------------------------------------
 
 synth:
+	@mkdir -p $(FLOW_WORK)
+	tclsh flow/repair_sdc.tcl constraints/func.sdc $(FLOW_WORK)/repair.sdc
 	$(call run_stage,synth,$(SYNTH_INPUTS),clean_synth synth,,1_synth.odb,$(SYNTH_SETTINGS))
 
 floorplan: synth
@@ -105,10 +107,10 @@ ci: function xcheck place check-floorplan early placed-checks
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-CTS_INPUTS    := flow/config.mk flow/cts.tcl constraints/func.sdc
+CTS_INPUTS    := flow/config.mk flow/cts.tcl constraints/func.sdc flow/repair_sdc.tcl
 ROUTE_INPUTS  := flow/config.mk flow/route.tcl
 FINISH_INPUTS := flow/config.mk flow/final.tcl
-ECO_INPUTS    := flow/config.mk flow/eco.tcl constraints/func.sdc
+ECO_INPUTS    := flow/config.mk flow/eco.tcl constraints/func.sdc flow/repair_sdc.tcl
 FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
 .PHONY: cts route finish eco views check-views clock-report vt-share scan-sim signoff

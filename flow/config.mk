@@ -17,8 +17,12 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 
 export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
-export PROJECT_SDC         = $(PROJECT_DIR)/constraints/func.sdc
+# The flow times and repairs the functional constraints with the scan shift
+# mode's hold checks added (flow/repair_sdc.tcl). The Makefile writes that
+# copy before synthesis; the sign-off reads constraints/func.sdc and
+# constraints/shift.sdc themselves.
+export SDC_FILE            = $(PROJECT_DIR)/build/flow/repair.sdc
+export PROJECT_SDC         = $(PROJECT_DIR)/build/flow/repair.sdc
 
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -106,6 +110,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# Slew and capacitance are repaired against limits 20% below the Liberty
+# ones: the estimates of placement and global routing read lower than the
+# sign-off's extraction, which found 42 pins over the slew limit in run 11,
+# the worst 17% over.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 

@@ -463,22 +463,14 @@ open_clock_pins $block 1
 
 # Constraints again, with the tree built
 # Port budgets count from the mean clock arrival, which the SDC reads from the
-# tree once ::clock_tree_built is set.
+# tree once ::clock_tree_built is set. The flow's constraints are the repair
+# copy of the functional ones (flow/repair_sdc.tcl): the scan controls are
+# free, so every scan input of a flip-flop is timed at the functional clock,
+# and the scan ports and lockup latches carry the shift mode's hold checks,
+# which the repair below then meets with the functional ones.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-
-# Scan controls free for the repair
-# The functional constraints hold scan_en and scan_mode at 0, which leaves
-# every scan input untimed, so hold repair would pass over the shift paths
-# that the shift mode then checks at the fast corner. For the repair from
-# here on, and in the constraints that the flow writes for its later stages,
-# both controls are free: each scan flip-flop is timed through its data and
-# its scan input at the functional clock. The paths from the two ports
-# themselves are false, since every sign-off mode holds the ports constant
-# (0 in func, 1 in shift) and times none of them.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # Setup and hold repair at both corners

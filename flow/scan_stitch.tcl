@@ -472,3 +472,29 @@ foreach lockup $lockups {
 puts "scan_stitch: scan enable tree: [llength $enable_pins] SE pins ($gate_pins on clock gates),\
   [llength $leaf_inputs] leaf buffers, [llength $branch_inputs] branch buffers, $scan_en_loads loads on scan_en"
 puts "scan_stitch: chains written to $chain_file"
+
+# ----------------------------------------------------------------------------
+# A buffer at each scan input
+# ----------------------------------------------------------------------------
+# The flow buffers the ports before the chains exist, so each scan_in port
+# would meet its chain's first flip-flop directly; the sign-off of run 11
+# found 6 of them without a buffer. Each gets one beside its pin on the west
+# edge, which the placement then legalises.
+set scan_in_buffers 0
+foreach port [get_ports {scan_in[*]}] {
+  set bterm [sta::sta_to_db_port $port]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    error "scan_stitch: port [$bterm getName] unconnected"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -location [list [expr { [$box xCenter] / double($dbu) + 2.0 }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name scan_in_port_buffer -net_name scan_in_port_net
+  incr scan_in_buffers
+}
+if { $scan_in_buffers != $chain_count } {
+  error "scan_stitch: $scan_in_buffers scan inputs buffered, $chain_count chains"
+}
+puts "scan_stitch: $scan_in_buffers scan inputs buffered"
