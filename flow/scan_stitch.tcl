@@ -480,6 +480,7 @@ puts "scan_stitch: chains written to $chain_file"
 # would meet its chain's first flip-flop directly; the sign-off of run 11
 # found 6 of them without a buffer. Each gets one beside its pin on the west
 # edge, which the placement then legalises.
+estimate_parasitics -placement
 set scan_in_buffers 0
 foreach port [get_ports {scan_in[*]}] {
   set bterm [sta::sta_to_db_port $port]
