@@ -126,8 +126,8 @@ says which run showed it.
      - serious
      - An APB reset during a commit load can load reset or half-changed values.
      - The APB reset drops the handshakes at once and resets the configuration two cycles later. A commit load whose request fell is abandoned.
-     - bench run ``test=apb_reset``
-     - open: the bench checks liveness after the reset, not the loaded values
+     - bench run ``test=apb_reset``, 21 episodes with the reset from the COMMIT write to after the load, each update checked against the model under both configurations
+     - closed, passes: the ten episodes whose reset fell up to 31 cycles after the COMMIT write kept the old configuration and the other eleven loaded the new one, each throughout, and the registers read their reset values after every reset
    * - R18
      - serious
      - Stacked copies with an odd row count put VDD of one copy on VSS of the next.

@@ -35,11 +35,27 @@ Ferrara-CCE Interface Specification. The runs are listed below.
    ``core_reset``     core reset in mid-traffic, access in the first cycle
                       after it, a clear pending at the reset
    ``apb_reset``      APB reset in mid-traffic and during a commit, access in
-                      the first cycle after it
+                      the first cycle after it, and 21 commit episodes with
+                      the reset from the COMMIT write to after the load
    ``errors``         saturation, wrap, zero differences, drops, stage limit,
                       quotient truncation in every lane
    ``registers``      reset values, error responses, field widths
    =================  ==========================================================
+
+An APB reset during a commit may leave the core with the configuration from
+before the commit or with the committed one (Ferrara-CCE Interface
+Specification, section 6). In each commit episode of the ``apb_reset`` run
+the core holds one configuration and the registers another, differing in
+every scalar field and in the reciprocals of the two speed codes in use. The
+reset pin falls as the COMMIT write completes, at each of the twelve ``pclk``
+cycles after the access, at six of them again with the write issued two
+``clk`` cycles later, and twice well after the load. The model computes every
+update of the episode under both configurations, and the generator adds ACKs
+until the reset values and every load with one field changed or reset give
+other windows than either. The bench takes the side of the first update that
+tells the two apart and fails any later update of the episode that leaves it.
+Each episode also reads the written registers back at their reset values, and
+uses flows of its own, which are not used again.
 
 A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
 register unknown and checks that no control output is unknown after reset.
@@ -82,8 +98,6 @@ catch them, for the reasons below. Both stay listed.
 
 The following are not tested:
 
-* the values loaded when an APB reset meets a commit load (the bench checks
-  only that traffic goes on)
 * a FLOW_CLEAR interrupted by an APB reset
 * the wrap of DROP_COUNT
 * FLOWS other than 512
