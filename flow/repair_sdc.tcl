@@ -9,14 +9,16 @@
 # and the scan_out path, because the functional clock-to-clock hold false
 # paths also hid the scan ports' budgets against the other clock.
 #
-# write_repair_sdc copies the functional constraints with these changes:
+# write_repair_sdc copies the functional constraints with two changes:
 # - the scan controls are free (no case analysis, paths from the ports
 #   false), so that every scan input of a flip-flop is timed;
 # - the scan ports' hold false paths give way to the shift mode's minimum
-#   delays against both clocks' mean arrivals;
-# - the clock-to-clock hold false paths end at the functional D pins only, as
-#   in the shift mode, so that the hold checks of the lockup latches and of
-#   the scan ports against the other clock stand.
+#   delays. A port budget against the other clock's mean arrival stays
+#   behind the clock-to-clock false paths, so it is carried by the same
+#   clock's reference with the difference of the two means.
+# The copy holds no exception on a queried collection: one read before the
+# netlist has its registers would turn an empty collection into a false path
+# from a whole clock (run 13's first trial lost every hold check so).
 # Each change matches an exact line of the functional constraints, and a
 # missing line stops the flow.
 
@@ -28,8 +30,6 @@ proc write_repair_sdc {sdc out} {
   set rules {
     {^\s*set_case_analysis\s+0\s+\[get_ports scan_(en|mode)\]} drop 2
     {^\s*set_false_path\s+-hold\s+-(from|to)\s+\[get_ports \{scan_(in|out)} drop 2
-    {^\s*set_false_path\s+-hold\s+-from\s+\[get_clocks clk\]\s+-to\s+\[get_clocks pclk\]\s*$} apb_d 1
-    {^\s*set_false_path\s+-hold\s+-from\s+\[get_clocks pclk\]\s+-to\s+\[get_clocks clk\]\s*$} core_d 1
   }
   set counts [dict create]
   set kept {}
@@ -39,15 +39,6 @@ proc write_repair_sdc {sdc out} {
       if {[regexp $pattern $line]} {
         dict incr counts $pattern
         set matched 1
-        switch $action {
-          drop {}
-          apb_d {
-            lappend kept {set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == D"]}
-          }
-          core_d {
-            lappend kept {set_false_path -hold -from [get_clocks pclk] -to [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]}
-          }
-        }
         break
       }
     }
@@ -70,10 +61,19 @@ proc write_repair_sdc {sdc out} {
 # Added for repair: scan controls free, scan shift hold checks
 # ----------------------------------------------------------------------------
 set_false_path -from [get_ports {scan_en scan_mode}]
-set_input_delay  {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$apb_edge  -min 0 [get_ports {scan_in[*]}] -add_delay
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$apb_edge  -min 0 [get_ports {scan_out[*]}] -add_delay
+
+# Difference of the mean arrivals at the flow's corners, 0 before the tree
+set mean_offsets {}
+foreach corner {slow fast} {
+  lappend mean_offsets [expr {[mean_clock_arrival pclk $corner] - [mean_clock_arrival clk $corner]}]
+}
+set pclk_early [expr {min(0.0, [tcl::mathfunc::min {*}$mean_offsets])}]
+set clk_early  [expr {min(0.0, -[tcl::mathfunc::max {*}$mean_offsets])}]
+
+set_input_delay  {*}$core_edge -min $pclk_early [get_ports {scan_in[*]}]
+set_input_delay  {*}$apb_edge  -min $clk_early  [get_ports {scan_in[*]}] -add_delay
+set_output_delay {*}$core_edge -min $clk_early  [get_ports {scan_out[*]}]
+set_output_delay {*}$apb_edge  -min $pclk_early [get_ports {scan_out[*]}] -add_delay
 }
   close $channel
   return $out
