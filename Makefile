@@ -107,10 +107,10 @@ ci: function xcheck place check-floorplan early placed-checks
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-CTS_INPUTS    := flow/config.mk flow/cts.tcl constraints/func.sdc flow/repair_sdc.tcl
+CTS_INPUTS    := flow/config.mk flow/cts.tcl flow/scan_hold.tcl constraints/func.sdc flow/repair_sdc.tcl
 ROUTE_INPUTS  := flow/config.mk flow/route.tcl
 FINISH_INPUTS := flow/config.mk flow/final.tcl
-ECO_INPUTS    := flow/config.mk flow/eco.tcl constraints/func.sdc flow/repair_sdc.tcl
+ECO_INPUTS    := flow/config.mk flow/eco.tcl flow/scan_hold.tcl constraints/func.sdc flow/repair_sdc.tcl
 FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
 .PHONY: cts route finish eco views check-views clock-report vt-share scan-sim signoff

@@ -476,6 +476,10 @@ estimate_parasitics -placement
 # Setup and hold repair at both corners
 repair_timing_helper
 
+# Scan port hold paths that the repair left short
+source [file join [file dirname [info script]] scan_hold.tcl]
+pad_scan_hold $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
+
 # Legalise
 detailed_placement
 check_placement -verbose

@@ -171,6 +171,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Scan port hold paths that the repair left short
+source [file join [file dirname [info script]] scan_hold.tcl]
+pad_scan_hold $hold_margin {}
+
 # Only new and resized cells move in legalisation
 set held {}
 foreach inst [$block getInsts] {
