@@ -138,6 +138,7 @@ seen to fail once on a bad input, as listed below.
 | `scripts/clock_report.tcl` | insertion and skew at SS, TT and FF | a 40 ps limit, and the run 5 tree at SS |
 | `scripts/vt_share.tcl` | SLVT share at most 32% | a copy with half the cells swapped to SLVT |
 | `scripts/check_views.tcl` | Liberty arcs against the routed block | a 2 ps tolerance on a small test block |
+| `scripts/stack_check.py` | DRC, contacts, supply shorts and spacing at the seam of two stacked copies | the upper copy lowered by one row (0.27 um) and by five rows (1.35 um) |
 | `scripts/path_excerpts.py` | writes the worst path of each sign-off timing report | a missing timing folder |
 | open clock pin check in `flow/cts.tcl` | no clock pin left open by the tree | the six SRAM clock pins before they are hung on the tree |
 
