@@ -4,6 +4,7 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 8
+PYTHON_EXE  ?= python3
 
 FLOW_WORK   := $(CURDIR)/build/flow
 STAMPS      := $(FLOW_WORK)/stamps
@@ -113,7 +114,7 @@ FINISH_INPUTS := flow/config.mk flow/final.tcl
 ECO_INPUTS    := flow/config.mk flow/eco.tcl flow/scan_hold.tcl constraints/func.sdc flow/repair_sdc.tcl
 FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
-.PHONY: cts route finish eco views check-views clock-report vt-share scan-sim signoff
+.PHONY: cts route finish eco views check-views clock-report vt-share stack-check scan-sim signoff
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,place,4_cts.odb)
@@ -169,6 +170,9 @@ clock-report: views
 vt-share: eco
 	ODB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
 
+stack-check: eco
+	$(PYTHON_EXE) scripts/stack_check.py $(FINAL)/6_final.gds --work build/stack_check
+
 scan-sim: eco
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v \
 	    --chains $(RESULTS)/scan_chains.txt
@@ -177,7 +181,7 @@ scan-sim: eco
 # run, and the project's own checks. It takes hours.
 signoff: eco views
 	-signoff run signoff/ferrara_cce.toml -j $(NUM_CORES)
-	$(MAKE) check-views clock-report vt-share scan-sim xcheck
+	$(MAKE) check-views clock-report vt-share stack-check scan-sim xcheck
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \
