@@ -50,8 +50,9 @@ each way from the mean clock arrival at the port registers, and APB at
 
 Each output arc of a view holds one delay table, written at the late
 condition (the larger pin capacitances and slews). The block's earliest
-clock-to-output is 12 to 23 ps shorter at SS, from the same register, so a
-view overstates the output's hold time by up to that much. Hold at the
+clock-to-output from the same register is up to 22 ps shorter at SS, 15 ps
+at TT and 12 ps at FF (run 13), so a view overstates the output's hold time
+by up to that much. Hold at the
 block's outputs must be checked with 25 ps of margin in the receiving
 logic, or flat with the block's netlist and SPEF.
 

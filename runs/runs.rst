@@ -28,6 +28,8 @@ figure that the run's stage does not give.
    10   6aa80a8     grt      +0.24        --         +15.0      0         --        --    --          010_tree_fixes.rst
    11   ac5fe1b     final    -0.78        -0.001     +3.7       0         184       54%   110,807     011_first_full_pass.rst
    11a  b4a9c48     eco      +4.92        0          +7.6       0         179       54%   110,807     011a_eco.rst
+   13   bd0d1d9     final    +14.30       0          +2.92      0         --        54%   110,807     013_repair_constraints.rst
+   13a  bd0d1d9     eco      +14.00       0          +12.70     0         0         54%   110,807     013_repair_constraints.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate; from run 7 on
