@@ -450,11 +450,13 @@ the north or south edge.
 9.5 Power grid
 --------------
 
-The grid uses M1 rails, M5 to M7 straps and the block's own mesh on M8 and M9,
+The grid uses rails on M1 and M2, M5 to M7 straps and the block's own mesh on M8 and M9,
 with the supply pins on M9, which is what the chip straps to. Signals route on
 M1 to M7. The static drop limit of 3% per rail is the block's share. The
 chip's drop from the bumps to the M9 pins adds to it. Each active macro is
-counted at 3 mW.
+counted at 3 mW. The rails connect M1 to M2 and M2 to the M5 straps, as in
+the kit's own grid, since vias stacked from M1 straight to M5 stand within
+the corner spacing of signal V1 cuts.
 
 10. Clocking
 ============
