@@ -80,15 +80,24 @@ pins at SS to none at SS. Three checks failed and one stayed open:
   limit at TT and 24 at FF, the worst 337.0 ps at FF, all on the clock
   gates' test enable pins. The 1,195 SE pins hang on ``scan_mode`` in
   groups of about 78 behind BUFx24 cells, while the ``scan_en`` tree has
-  leaves of 24. The test enable needs a tree of its own at stitching.
+  leaves of 24. The clock gates are split by location in the tree stage and
+  every copy joins its gate's SE net, so the test enable needs a buffer tree
+  of its own after the split.
 * clocks: the clock pin of ``u_core_ctrl/u_reset_sync/first_stage`` has a
   slew of 71.35 ps at TT (limit 60). The tree builder hung this one flop on
   a level-3 net of the register tree, beside eight leaf buffers.
 
-Both misses stand in ``signoff/pending``. The list was then checked with
-``signoff run --only slack,drc,electrical,clocks`` (see the README for its
-outcome). The worst paths are in ``013_worst_paths.txt`` and the layout in
-``pictures/route_run13.png``.
+Both misses stand in ``signoff/pending``. With that list, ``signoff run
+--only slack,drc,electrical,clocks`` on the same block (8 threads, 25 min)
+gave::
+
+   PASS  drc          3 of 3 items passed, 802 s
+   OPEN  electrical   9 of 13 items passed, 1016 s
+   PASS  slack        36 of 36 items passed, 1017 s
+   OPEN  clocks       14 of 16 items passed, 1460 s
+
+The full run was not repeated with the list in place. The worst paths are in
+``013_worst_paths.txt`` and the layout in ``pictures/route_run13.png``.
 
 Own checks
 ==========
@@ -119,6 +128,8 @@ from the same register is shorter, by 18.2 ps at SS on ``upd_flow[6]``
 (470.8 ps against 489.0 ps in run 11a's views, both without derates). The
 integration notes give the margin that a top must keep at the outputs.
 
-The stacked-copy check (``make stack-check``) was started on this GDS; its
-result is in the README if it finished before this record was written, and
-otherwise it stands on run 11a's GDS.
+The stacked-copy check (``make stack-check``) passes on this GDS: the kit's
+deck finds 64,868 markers in the seam window of the pair and none that the
+copies alone lack, no shape of one copy touches the other, no net joins VDD
+to VSS, and the nearest shapes are 0.981 um apart (M2). It took 41 minutes
+beside the sign-off runs.

@@ -16,7 +16,10 @@ two classes of miss remain, both listed with their figures in
 `signoff/pending` and in the table below: slew on 33 clock-gate test enable
 pins at TT and FF, and the slew of one register clock pin at TT. The slack
 and DRC checks failed in that run only on pending rows that no longer
-matched anything, and those rows were removed.
+matched anything. With those rows removed, a sign-off run of the slack, DRC,
+electrical and clock checks on the same block passes slack and DRC and leaves
+electrical and clocks open under their pending rows; the full run was not
+repeated with that list.
 
 ![Routed block of run 13 (M4 and M6)](runs/pictures/route_run13.png)
 
@@ -71,15 +74,17 @@ checks of commit 8050a9b (same flow inputs).
 | LVS | clean | passes (no device extraction: the kit has no LVS deck) | sign-off lvs, run 13, 8050a9b |
 | Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 13 |
 | Liberty models against the routed block | within 10 ps | 70 (SS), 44 (TT), 31 (FF) figures off (miss) | `make check-views`, run 13 |
+| Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.981 um (M2) | `make stack-check`, run 13 |
 | Continuous integration time | 20 minutes | 17.7 minutes with 4 threads beside a sign-off run (8050a9b) | CI |
 
 What is open, and why:
 
 - **Slew on the clock gates' test enables**: the 1,195 SE pins hang on
   `scan_mode` in groups of about 78 behind BUFx24 cells, and the far pins
-  reach 337 ps at FF. The `scan_en` tree has leaves of 24; the test enable is
-  to get a tree of its own at stitching, which needs a new placement and a
-  full run.
+  reach 337 ps at FF. The clock gates are split by location in the tree
+  stage, and every copy joins its gate's SE net. The test enable is to get a
+  buffer tree of its own after the split, as `scan_en` has with leaves of
+  24, which needs a new tree and a full run.
 - **Clock pin slew**: the tree builder hung the first stage of the core
   reset synchronizer on a level-3 net of the register tree, where its clock
   pin sees 71.35 ps at TT.
@@ -96,8 +101,9 @@ What is open, and why:
   allows. The planned size in the specification was corrected from run 1.
 - The region guides hold weakly, so the area under the notch is still
   lightly used (review row R12).
-- Stacked copies: DRC, contacts and spacing at the seam pass on run 11a's
-  GDS; LVS of a pair was not run (review row R18).
+- Stacked copies: DRC, contacts, supply nets and spacing at the seam pass on
+  run 13's GDS (`make stack-check`, nearest shapes 0.981 um apart on M2);
+  LVS of a pair was not run, since the kit has no LVS deck (review row R18).
 
 ## Tools
 
