@@ -13,8 +13,8 @@ ECO stage, and the full sign-off has reached a verdict on it in both modes.
 The last full run (run 13, flow and ECO) meets setup and hold at every corner
 in both modes and has no judged DRC marker. The sign-off passes 24 checks;
 two classes of miss remain, both listed with their figures in
-`signoff/pending` and in the table below: slew on 33 clock-gate test enable
-pins at TT and FF, and the slew of one register clock pin at TT. The slack
+`signoff/pending` and in the table below: slew on clock-gate test enable
+pins (9 at TT, 24 at FF), and the slew of one register clock pin at TT. The slack
 and DRC checks failed in that run only on pending rows that no longer
 matched anything. With those rows removed, a sign-off run of the slack, DRC,
 electrical and clock checks on the same block passes slack and DRC and leaves
@@ -35,7 +35,7 @@ are 8,426.9 um2 (run 11). The 54% starting utilization gives the L outline:
 | Bounding box, W x H | 318.60 x 159.30 um (50,753 um2) |
 | L die area | 43,647.6 um2 |
 | Notch, northeast corner | 111.51 x 63.72 um |
-| Starting utilization over the L core | 53.5% (54.2% after placement) |
+| Starting utilization over the L core | 53.5% (54.4% after placement, run 13) |
 
 ## Targets and results
 
@@ -75,7 +75,7 @@ checks of commit 8050a9b (same flow inputs).
 | Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 13 |
 | Liberty models against the routed block | within 10 ps | 70 (SS), 44 (TT), 31 (FF) figures off (miss) | `make check-views`, run 13 |
 | Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.981 um (M2) | `make stack-check`, run 13 |
-| Continuous integration time | 20 minutes | 17.7 minutes with 4 threads beside a sign-off run (8050a9b) | CI |
+| Continuous integration time | 20 minutes | 15.8 minutes with 8 threads (b7ae07a), 17.7 with 4 beside a sign-off run (8050a9b) | CI |
 
 What is open, and why:
 
