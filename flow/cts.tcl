@@ -113,6 +113,115 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $gates_before clock gates split into $gates_after"
 
+# Test enable tree of the clock gates
+# Every copy joins its gate's SE net, so after the split each net of the test
+# enable that the placement buffered drives some tens of SE pins: in run 13 a
+# chain of BUFx24 cells carried 1,195 SE pins of scan_mode in groups of up to
+# 92, and the far pins saw up to 337 ps at FF, over the 320 ps limit. The SE
+# pins are taken off those buffers and get a tree of their own, as the scan
+# enable has: leaf buffers of at most 24 SE pins within a half perimeter of
+# 40 um, branch buffers of at most 24 leaves within 150 um. The branches hang
+# on the net of the port buffer (or of the first cell that is not a buffer),
+# and the buffers left without a load are removed.
+proc is_data_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc enable_buffer_level {block master pins limit span prefix} {
+  set inputs {}
+  set index 0
+  foreach group [split_sinks $pins $limit $span] {
+    set xs [lmap pin $group {[$pin getBBox] xCenter}]
+    set ys [lmap pin $group {[$pin getBBox] yCenter}]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation \
+      [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set enable_roots {}
+set enable_buffers {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pin [$gate findITerm SE]
+  set root [$pin getNet]
+  if {$root eq "NULL"} {
+    continue
+  }
+  # Up through buffers, short of a buffer that a port drives
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![is_data_buffer [$driver getInst]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+      break
+    }
+    dict set enable_buffers [$driver getInst] 1
+    set root $above
+  }
+  dict lappend enable_roots [$root getName] $pin
+}
+
+set leaf_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tree_index 0
+foreach {root_name pins} $enable_roots {
+  set root [$block findNet $root_name]
+  foreach pin $pins {
+    $pin disconnect
+  }
+  set leaf_inputs   [enable_buffer_level $block $leaf_master $pins 24 [expr {40 * $dbu}] \
+                       test_enable_leaf_$tree_index]
+  set branch_inputs [enable_buffer_level $block $branch_master $leaf_inputs 24 [expr {150 * $dbu}] \
+                       test_enable_branch_$tree_index]
+  foreach input $branch_inputs {
+    $input connect $root
+  }
+  puts [format "cts: test enable %s: %d SE pins, %d leaf buffers, %d branch buffers" \
+    $root_name [llength $pins] [llength $leaf_inputs] [llength $branch_inputs]]
+  incr tree_index
+}
+
+# Buffers of the old test enable nets left without a load
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach buffer [dict keys $enable_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads > 0 || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    dict unset enable_buffers $buffer
+    incr removed
+    set changed 1
+  }
+}
+puts "cts: $removed buffers of the old test enable nets removed"
+
 # Copies legalised before the tree
 # Each copy was put at the centre of its group, where another copy or cell
 # may stand. The tree builder takes a sink by its location, and in run 10 it
@@ -285,6 +394,77 @@ proc open_clock_pins {block with_macros} {
 open_clock_pins $block 0
 
 set root_net [$block findNet [lindex $::clock_trunk_nets end]]
+
+# Registers on inner nets of the register tree
+# The tree builder can hang a register on a net that also drives tree
+# buffers: in run 13 the first stage of the core reset synchronizer sat on a
+# level-3 net with five leaf buffers, and its clock pin saw 71.35 ps at TT,
+# over the 60 ps limit. Each such register moves to the nearest leaf net
+# that clocks registers. The tree builder's dummy loads drive nothing and do
+# not make a net inner, and clock gates stay where they are.
+proc tree_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} {
+      continue
+    }
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend children [$output getNet]
+    }
+  }
+  return $children
+}
+
+proc tree_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] && ![$master isBlock] &&
+        ![regexp {^ICG} [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+lassign [clock_sinks $root_net] ungated_nets ungated gated
+set leaves {}
+set inner_nets {}
+foreach net $ungated_nets {
+  if {[llength [tree_registers $net]] == 0} {
+    continue
+  }
+  if {[llength [tree_children $net]] == 0} {
+    lappend leaves [$net getFirstOutput]
+  } else {
+    lappend inner_nets $net
+  }
+}
+
+set inner 0
+foreach net $inner_nets {
+  foreach iterm [tree_registers $net] {
+    set x [[$iterm getBBox] xCenter]
+    set y [[$iterm getBBox] yCenter]
+    set nearest ""
+    foreach driver $leaves {
+      set box [$driver getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$nearest eq "" || $distance < $best_distance} {
+        set nearest $driver
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [$nearest getNet]
+    puts [format "cts: %s/%s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$net getName] [[$nearest getNet] getName] \
+      [expr {$best_distance / double($dbu)}]]
+    incr inner
+  }
+}
+puts "cts: $inner registers moved from inner tree nets to leaves"
 estimate_parasitics -placement
 
 # Register tree against the gated branches
