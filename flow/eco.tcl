@@ -127,6 +127,43 @@ foreach port [get_ports {scan_in[*]}] {
 }
 puts "eco: $port_buffers scan inputs buffered"
 
+# Repeaters on the scan outputs
+# The chains end where stitching by location leaves them, up to 237 um from
+# the scan_out pins on the west edge (run 13), and the buffer at each chain
+# end drove the whole wire: 268 ps of slew at scan_out[4], where the timing
+# model, which sees the wire as a lumped load, read 11 ps less than the block
+# at FF. A scan output whose driver is more than 40 um from its pin gets a
+# BUFx4f about every 60 um toward the pin, the last beside the pin.
+set repeater_spacing 60.0
+set scan_repeaters 0
+foreach port [get_ports {scan_out[*]}] {
+  set bterm  [sta::sta_to_db_port $port]
+  set net    [$bterm getNet]
+  set driver [[$net getFirstOutput] getBBox]
+  set pin    [[lindex [$bterm getBPins] 0] getBBox]
+  set x0 [expr {[$driver xCenter] / double($dbu)}]
+  set y0 [expr {[$driver yCenter] / double($dbu)}]
+  set x1 [expr {[$pin xCenter] / double($dbu)}]
+  set y1 [expr {[$pin yCenter] / double($dbu)}]
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance <= 40.0} {
+    continue
+  }
+  set x1 [expr {$x1 + ($x0 > $x1 ? 2.0 : -2.0)}]
+  set count [expr {int(ceil($distance / $repeater_spacing))}]
+  set net_name [$net getName]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+      -net $net_name -location $location -buffer_name scan_out_repeater -net_name scan_out_repeated]]
+    set net_name [[[$repeater findITerm Y] getNet] getName]
+    incr scan_repeaters
+  }
+  puts [format "eco: %s, %.1f um from its driver, %d repeaters" [get_full_name $port] $distance $count]
+}
+puts "eco: $scan_repeaters repeaters on the scan outputs"
+
 # Clock gates with a slow output edge
 # The clock pin slew limit is 60 ps at the typical corner, and the sign-off
 # of run 11 found 78 register clock pins up to 65.7 ps, behind clock gate
