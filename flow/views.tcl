@@ -4,8 +4,8 @@
 # Usage: CORNER=SS|TT|FF [VIEWS=build/views] [ODB=...] [SDC=...]
 #        openroad -no_init -exit flow/views.tcl
 # One corner a session: with several corners loaded, every timing model gets
-# the slow corner's clock-to-output. The typical session also writes the LEF,
-# the netlist and the SDC.
+# the slow corner's clock-to-output. Each session writes a late and an early
+# model, and the typical session also writes the LEF, the netlist and the SDC.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -98,33 +98,148 @@ sta::set_path_divider /
 
 # The clock pins carry no source latency of their own
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $views/${design}_$corner.lib
-
-if {$corner ne "TT"} {
-  exit 0
-}
+set late_model  $views/${design}_$corner.lib
+set early_model $views/${design}_${corner}_early.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $late_model
 
 # ----------------------------------------------------------------------------
 # Netlist and SDC
 # ----------------------------------------------------------------------------
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
+if {$corner eq "TT"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
     }
   }
-}
-write_verilog -remove_cells $physical $views/$design.v
+  write_verilog -remove_cells $physical $views/$design.v
 
-# The SDC as read at the typical corner, with the input driver put back
-write_sdc -no_timestamp $views/$design.sdc
-set channel [open $views/$design.sdc a]
-puts $channel "\n# Neighbour drivers"
-puts $channel [join $drivers \n]
+  # The SDC as read at the typical corner, with the input driver put back
+  write_sdc -no_timestamp $views/$design.sdc
+  set channel [open $views/$design.sdc a]
+  puts $channel "\n# Neighbour drivers"
+  puts $channel [join $drivers \n]
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Early timing model
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each clock-to-output arc its late delays only, and
+# a reader times hold with them too. Even in one corner the early delays are
+# shorter: the kit gives each input pin a capacitance range, and OpenSTA loads
+# early paths with its low end and late paths with its high end (run 13 at SS,
+# upd_window[0] 19 ps earlier). The early model is the late one with each
+# clock-to-output table moved by the port's own late-to-early difference, and
+# each pin capacitance at its early value. Readers take it as the minimum
+# library.
+
+# As write_timing_model times the block: no derates and no port loads. The
+# hand-off SDC is written above, before these changes.
+unset_timing_derate
+set_load 0 [all_inputs]
+set_load 0 [all_outputs]
+sta::find_timing 1
+
+# Early pin capacitances, and the late-to-early shift at each output
+set scene [sta::cmd_scene]
+set early_cap {}
+set late_cap {}
+set shift {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set pin  [sta::get_port_pin $port]
+  set net  [[$pin term] net]
+  if {$net ne "NULL"} {
+    dict set early_cap $name [sta::capacitance_sta_ui [$net capacitance $scene min]]
+    dict set late_cap  $name [sta::capacitance_sta_ui [$net capacitance $scene max]]
+  }
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach rf {rise fall} {
+    set late  [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+    if {$late eq "NULL" || $early eq "NULL"} {
+      continue
+    }
+    dict set shift $name cell_$rf [sta::time_sta_ui [expr {[$late arrival] - [$early arrival]}]]
+    dict set shift $name ${rf}_transition \
+      [sta::time_sta_ui [expr {[$vertex slew $rf max] - [$vertex slew $rf min]}]]
+  }
+}
+
+set channel [open $late_model]
+set text [read $channel]
 close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} $text]} {
+  error "views: $late_model is not in ps and fF"
+}
+
+# Only clock-to-output tables move. Any other delay arc stops the session,
+# since the block's port arrivals give no early value for it.
+set lines {}
+set pin ""
+set type ""
+set table ""
+set clocked {}
+set moved 0
+set largest 0.0
+foreach line [split $text \n] {
+  if {[regexp {^\s*library\s*\(} $line]} {
+    set line "library (${design}_${corner}_early) \{"
+  } elseif {[regexp {^\s*bus\s*\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing\s*\(} $line]} {
+    set type combinational
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+    if {$type in {rising_edge falling_edge}} {
+      if {$pin in $clocked} {
+        error "views: $pin has clock-to-output arcs from more than one clock edge"
+      }
+      lappend clocked $pin
+    }
+  } elseif {$pin ne "" && $type eq "" &&
+            [regexp {^(\s*capacitance\s*:\s*)([-0-9.eE]+)(\s*;.*)$} $line -> head value tail]} {
+    if {![dict exists $early_cap $pin] || abs($value - [dict get $late_cap $pin]) > 0.001} {
+      error "views: pin $pin has capacitance $value in $late_model but no such net in the block"
+    }
+    set line $head[format %.4f [dict get $early_cap $pin]]$tail
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> table]} {
+  } elseif {$table ne "" && [regexp {^(\s*values\s*\(\s*")([^"]*)(".*)$} $line -> head values tail]} {
+    if {$type in {rising_edge falling_edge}} {
+      if {![dict exists $shift $pin $table]} {
+        error "views: no early arrival at $pin for its $table table"
+      }
+      set by [dict get $shift $pin $table]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $by}]}] ,]$tail
+      set largest [expr {max($largest, $by)}]
+      incr moved
+    } elseif {$type ni {min_clock_tree_path max_clock_tree_path}} {
+      error "views: no early table for the $type arc of $pin"
+    }
+    set table ""
+  }
+  lappend lines $line
+}
+if {$moved == 0} {
+  error "views: $late_model has no clock-to-output table"
+}
+set channel [open $early_model w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts [format "views: %s with %d clock-to-output tables up to %.1f ps earlier" $early_model $moved $largest]
+
+if {$corner ne "TT"} {
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Abstract LEF
