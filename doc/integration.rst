@@ -48,13 +48,24 @@ Specification, section 11. The ACK and update buses are budgeted at 445 ps
 each way from the mean clock arrival at the port registers, and APB at
 2.5 ns.
 
-Each output arc of a view holds one delay table, written at the late
-condition (the larger pin capacitances and slews). The block's earliest
-clock-to-output from the same register is up to 22 ps shorter at SS, 15 ps
-at TT and 12 ps at FF (run 13), so a view overstates the output's hold time
-by up to that much. Hold at the
-block's outputs must be checked with 25 ps of margin in the receiving
-logic, or flat with the block's netlist and SPEF.
+Each corner has a late view, ``ferrara_cce_SS.lib`` for example, and an
+early view, ``ferrara_cce_SS_early.lib``. The kit gives every input pin a
+capacitance range, and early analysis loads each net with the low end of it,
+so the block's early clock-to-output is shorter than its late one by up to
+22 ps at SS, 16 ps at TT and 12 ps at FF (run 13). The early view holds
+the early delays, output slews and pin capacitances, and is otherwise the
+same as the late view. It must be read as the minimum library of
+its corner (``read_liberty -min`` or ``define_scene -liberty_min`` in
+OpenSTA), or the chip's hold checks at the block's outputs are optimistic by
+that much.
+
+The views carry the clock-to-output of ``scan_out`` for the shift mode. The
+functional constraints have no hold check on these ports. ``scan_out[4]``
+and ``scan_out[6]`` leave the block on long resistive wires, and the views'
+tables take each port wire as a lumped capacitance. With 5 fF on the port,
+their delays in both views are 10 to 11 ps short at TT and FF (run 13),
+which makes the chip's setup at these ports optimistic and its hold
+pessimistic by as much.
 
 5. Power
 ========

@@ -5,7 +5,8 @@
 #        openroad -no_init -exit scripts/check_views.tcl
 # The routed block, and the model in a harness of its own, are timed with the
 # same port constraints: zero input and output delays on each arc's clock, no
-# uncertainty, no input driver and the same output load. Every port's worst
+# uncertainty, no input driver and the same output load. The harness reads the
+# late model, and the early model as its minimum library. Every port's worst
 # setup and hold slack and each clock's insertion delay must agree.
 
 proc setting {name default} {
@@ -40,6 +41,7 @@ set odb       [setting ODB $results/6_final.odb]
 set design    [setting DESIGN ferrara_cce]
 set spef      [setting SPEF $views/${design}_$corner.spef]
 set model     [setting MODEL $views/${design}_$corner.lib]
+set early_model [setting MODEL_EARLY $views/${design}_${corner}_early.lib]
 set model_sdc [setting MODEL_SDC $views/${design}_model.sdc]
 set tolerance [setting TOLERANCE_PS 10]
 set load      [setting LOAD_FF 5]
@@ -47,7 +49,7 @@ set part      [setting CHECK_VIEWS_PART block]
 set work      $views/check_$corner
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-foreach file [list $odb $spef $model $model_sdc] {
+foreach file [list $odb $spef $model $early_model $model_sdc] {
   if {![file exists $file]} {
     fail "missing $file"
   }
@@ -55,30 +57,46 @@ foreach file [list $odb $spef $model $model_sdc] {
 file mkdir $work
 
 # ----------------------------------------------------------------------------
-# Arcs of the model
+# Arcs of the models
 # ----------------------------------------------------------------------------
 
-# {pin {clock ...}} and the clock tree path values of each clock pin
-set channel [open $model]
-set pin ""
-set type ""
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    dict set arcs $pin {}
-  } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
-    dict lappend arcs $pin $related
-  } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
-  } elseif {$type in {min_clock_tree_path max_clock_tree_path} &&
-            [regexp {cell_rise.*} $line]} {
-    set rise_pending 1
-  } elseif {[info exists rise_pending] && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
-    dict set tree_path $pin $type $value
-    unset rise_pending
+# {pin {clock ...}}, the clock tree path values of each clock pin, and each
+# timing group as {pin related type}
+proc model_arcs {file} {
+  set arcs {}
+  set tree_path {}
+  set groups {}
+  set channel [open $file]
+  set pin ""
+  set type ""
+  set related ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      dict set arcs $pin {}
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set related ""
+    } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+      dict lappend arcs $pin $related
+    } elseif {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+      lappend groups [list $pin $related $type]
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path} &&
+              [regexp {cell_rise.*} $line]} {
+      set rise_pending 1
+    } elseif {[info exists rise_pending] && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+      dict set tree_path $pin $type $value
+      unset rise_pending
+    }
   }
+  close $channel
+  if {[dict size $arcs] == 0 || [dict size $tree_path] == 0} {
+    fail "no pins or no clock tree path in $file"
+  }
+  return [list $arcs $tree_path $groups]
 }
-close $channel
-if {![info exists arcs] || ![info exists tree_path]} {
-  fail "no pins or no clock tree path in $model"
+
+lassign [model_arcs $model] arcs tree_path groups
+if {[lindex [model_arcs $early_model] 2] ne $groups} {
+  fail "$early_model and $model differ in their timing groups"
 }
 
 # ----------------------------------------------------------------------------
@@ -144,6 +162,7 @@ if {$part eq "model"} {
 # This part runs in OpenSTA, since the harness has no layout
 
 read_liberty $model
+read_liberty -min $early_model
 read_verilog $work/harness.v
 link_design harness
 source $work/clocks.tcl
@@ -180,24 +199,35 @@ read_liberty $library_dir/fakeram_256x128.lib
 # here without the maximum and minimum delays too: the resets and scan
 # ports, which the SDC bounds by set_max_delay alone, are compared by their
 # arcs, and the hand-off SDC carries their bounds.
+# The models' clock-to-output arcs ignore every exception to the port, and
+# the shift mode times scan_out hold on them. The block is therefore timed
+# without the hold false paths to output ports as well. shift.sdc itself is
+# not read here, because with its case analysis (SE at 1) OpenSTA disables
+# the clock gates' CLK to GCLK arcs and seven of the eight scan_out ports
+# get no arrival.
 set channel [open $model_sdc]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept {}
 set exceptions 0
+set output_holds 0
 foreach line [split $text \n] {
   if {[regexp {^\s*(set_max_delay|set_min_delay)\M} $line]} {
     incr exceptions
+  } elseif {[regexp {^\s*set_false_path\s+-hold\s+-to\s+\[get_ports\M} $line]} {
+    incr output_holds
   } else {
     lappend kept $line
   }
 }
 set block_sdc $work/block.sdc
 set channel [open $block_sdc w]
-puts $channel "# Generated by scripts/check_views.tcl from $model_sdc, without maximum and minimum delays"
+puts $channel "# Generated by scripts/check_views.tcl from $model_sdc, without maximum and minimum delays\
+  and hold false paths to output ports"
 puts $channel [join $kept \n]
 close $channel
-puts "Block timed without the $exceptions maximum and minimum delays of $model_sdc"
+puts "Block timed without maximum and minimum delays ($exceptions) and hold false paths to outputs\
+  ($output_holds) from $model_sdc"
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -267,6 +297,14 @@ set block_figures [port_slacks $arcs $load]
 set ::env(CHECK_VIEWS_PART) model
 if {[catch {exec sta -no_init -exit [info script] >& $work/model.log} message]} {
   fail "the model session stopped, see $work/model.log"
+}
+
+# A warning there may mean an arc of the early model went unread
+set channel [open $work/model.log]
+set log [read $channel]
+close $channel
+if {[regexp -line {^(Warning|Error).*$} $log warning]} {
+  fail "the model session warned: $warning"
 }
 set channel [open $work/model.figures]
 set model_figures [read $channel]
