@@ -51,21 +51,22 @@ each way from the mean clock arrival at the port registers, and APB at
 Each corner has a late view, ``ferrara_cce_SS.lib`` for example, and an
 early view, ``ferrara_cce_SS_early.lib``. The kit gives every input pin a
 capacitance range, and early analysis loads each net with the low end of it,
-so the block's early clock-to-output is shorter than its late one by up to
-22 ps at SS, 16 ps at TT and 12 ps at FF (run 13). The early view holds
-the early delays, output slews and pin capacitances, and is otherwise the
-same as the late view. It must be read as the minimum library of
-its corner (``read_liberty -min`` or ``define_scene -liberty_min`` in
-OpenSTA), or the chip's hold checks at the block's outputs are optimistic by
-that much.
+so the block's early clock-to-output is shorter than its late one. The
+largest shift of a table from the late view to the early one is 25.2 ps at
+SS, 17.6 ps at TT and 13.5 ps at FF (run 14). The early view holds the early
+delays, output slews and pin capacitances, and is otherwise the same as the
+late view. It must be read as the minimum library of its corner
+(``read_liberty -min`` or ``define_scene -liberty_min`` in OpenSTA), or the
+chip's hold checks at the block's outputs are optimistic by that much.
 
-The views carry the clock-to-output of ``scan_out`` for the shift mode. The
-functional constraints have no hold check on these ports. ``scan_out[4]``
-and ``scan_out[6]`` leave the block on long resistive wires, and the views'
-tables take each port wire as a lumped capacitance. With 5 fF on the port,
-their delays in both views are 10 to 11 ps short at TT and FF (run 13),
-which makes the chip's setup at these ports optimistic and its hold
-pessimistic by as much.
+The views carry the clock-to-output of ``scan_out`` for the shift mode,
+which the functional constraints do not check for hold. Each scan output
+whose chain ends far from its pin is repeated about every 60 um, so the port
+net is short and the views' lumped load describes it (within 1.3 ps of the
+block at every corner, run 14). The views have no hold arc at ``scan_in``,
+since the functional constraints exclude it, so shift-mode hold at the scan
+inputs must be checked flat or against the shift-mode budgets of the
+Ferrara-CCE Specification, section 11.
 
 5. Power
 ========

@@ -469,9 +469,12 @@ gate is split by location into copies that drive at most 20 registers within
 tree is built, so that no two share a location. Each of the six macro clock
 pins has a buffer of the leaf kind beside it, fed from the nearest leaf
 buffer that drives clock gates, so that the buffer stands in for a gate and
-the macro is clocked at the registers' depth. Every register bank that loads only when its stage holds an ACK is
-clocked through an integrated clock gate whose enable is that stage's valid
-bit and whose test enable is ``scan_en``.
+the macro is clocked at the registers' depth. A register that the tree
+builder leaves on a net that also drives tree buffers is moved to the
+nearest leaf net, because such a net is long and its slew too slow for a
+clock pin. Every register bank that loads only when its stage holds an ACK
+is clocked through an integrated clock gate whose enable is that stage's
+valid bit and whose test enable is ``scan_en``.
 
 The insertion delay is at most 350 ps from the west pin and the skew at most
 80 ps over all sinks, macro clock pins included, at every corner, so that the
@@ -532,6 +535,13 @@ into eight chains by location, balanced within 5% of their length. A lockup
 latch is placed where a chain passes from one clock to the other. No chain
 ends on the first stage of a synchronizer. In the ``shift`` mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns.
+
+``scan_en`` reaches the flip-flops through leaf buffers of at most 24 pins
+within 40 um under branch buffers. The clock gate copies get a tree of the
+same kind once the gates are split, since every copy joins its gate's test
+enable. The chains end where stitching by location leaves them, up to 250 um
+from the ``scan_out`` pins on the west edge, so each such output is repeated
+about every 60 um.
 
 13. Size
 ========
