@@ -114,15 +114,10 @@ foreach gate [$block getInsts] {
 puts "cts: $gates_before clock gates split into $gates_after"
 
 # Test enable tree of the clock gates
-# Every copy joins its gate's SE net, so after the split each net of the test
-# enable that the placement buffered drives some tens of SE pins: in run 13 a
-# chain of BUFx24 cells carried 1,195 SE pins of scan_mode in groups of up to
-# 92, and the far pins saw up to 337 ps at FF, over the 320 ps limit. The SE
-# pins are taken off those buffers and get a tree of their own, as the scan
-# enable has: leaf buffers of at most 24 SE pins within a half perimeter of
-# 40 um, branch buffers of at most 24 leaves within 150 um. The branches hang
-# on the net of the port buffer (or of the first cell that is not a buffer),
-# and the buffers left without a load are removed.
+# Every copy joins its gate's SE net, so the repairs string tens of SE pins on
+# each buffer of scan_en (up to 92, and 337 ps at FF in run 13). The SE pins
+# get leaf buffers of at most 24 pins within 40 um under branch buffers, as
+# the flip-flops have, hung on the net of the port buffer.
 proc is_data_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }

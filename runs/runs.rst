@@ -30,6 +30,8 @@ figure that the run's stage does not give.
    11a  b4a9c48     eco      +4.92        0          +7.6       0         179       54%   110,807     011a_eco.rst
    13   bd0d1d9     final    +14.30       0          +2.92      0         --        54%   110,807     013_repair_constraints.rst
    13a  bd0d1d9     eco      +14.00       0          +12.70     0         0         54%   110,807     013_repair_constraints.rst
+   14   fa9d711     final    +16.85       0          +2.62      0         --        54%   110,807     014_test_enable_tree.rst
+   14a  fa9d711     eco      +17.60       0          +11.18     0         0         54%   110,807     014_test_enable_tree.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate; from run 7 on

@@ -7,21 +7,15 @@ bottleneck, smooths the flow's utilization and sends a new congestion window,
 one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
-The design is **not signed off**. It has been carried at full size from RTL
-to a routed, streamed block with scan chains, a designed clock tree and an
-ECO stage, and the full sign-off has reached a verdict on it in both modes.
-The last full run (run 13, flow and ECO) meets setup and hold at every corner
-in both modes and has no judged DRC marker. The sign-off passes 24 checks;
-two classes of miss remain, both listed with their figures in
-`signoff/pending` and in the table below: slew on clock-gate test enable
-pins (9 at TT, 24 at FF), and the slew of one register clock pin at TT. The slack
-and DRC checks failed in that run only on pending rows that no longer
-matched anything. With those rows removed, a sign-off run of the slack, DRC,
-electrical and clock checks on the same block passes slack and DRC and leaves
-electrical and clocks open under their pending rows; the full run was not
-repeated with that list.
+The design is **signed off** at its targets. It has been carried at full
+size from RTL to a routed, streamed block with scan chains, a designed clock
+tree and an ECO stage. On the last full run (run 14, flow and ECO) the full
+`signoff run signoff/ferrara_cce.toml` in both modes and at every corner
+ends `SIGNOFF PASS`, with nothing pending. The project's own checks pass on
+the same block, the Liberty models included. The items that remain are
+listed under the table.
 
-![Routed block of run 13 (M4 and M6)](runs/pictures/route_run13.png)
+![Routed block of run 14 (M4 and M6)](runs/pictures/route_run14.png)
 
 ## RTL freeze
 
@@ -35,65 +29,57 @@ are 8,426.9 um2 (run 11). The 54% starting utilization gives the L outline:
 | Bounding box, W x H | 318.60 x 159.30 um (50,753 um2) |
 | L die area | 43,647.6 um2 |
 | Notch, northeast corner | 111.51 x 63.72 um |
-| Starting utilization over the L core | 53.5% (54.4% after placement, run 13) |
+| Starting utilization over the L core | 53.5% (54.4% after placement, runs 13 and 14) |
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs are listed in
 [runs/runs.rst](runs/runs.rst), and the sign-off's figures of the last full
-run are in [runs/signoff.csv](runs/signoff.csv). Run 13 is `make eco` of
-commit bd0d1d9 from a clean build folder, with the sign-off run and own
-checks of commit 8050a9b (same flow inputs).
+run are in [runs/signoff.csv](runs/signoff.csv). Run 14 is `make eco` of
+commit fa9d711 on the synthesis, floorplan and placement databases of run 13
+(same inputs), with the sign-off run and own checks of commit 2709519 (same
+flow inputs).
 
 | Target | Limit | Figure | Run, commit |
 |---|---|---|---|
-| Throughput | 500 ACKs per 1,000 cycles | 500 | sign-off bench, run 13, 8050a9b |
-| Latency, ACK register to update register | at most 48 cycles | 40 | sign-off bench, run 13, 8050a9b |
-| Bench, 11 runs against the reference model | all pass | 15 of 15 items pass | sign-off, run 13, 8050a9b |
-| Gate-level simulation, synthesized and final netlists | all pass | 22 of 22 | sign-off, run 13, 8050a9b |
-| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | sign-off, run 13, 8050a9b |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off, run 13, 8050a9b |
-| Equivalence, RTL and netlist checks, crossings, structure | pass | pass | sign-off, run 13, 8050a9b |
-| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +14.0 ps | sign-off, run 13, 8050a9b |
-| Hold, func, every corner | >= 0 | +12.7 ps worst (FF) | sign-off, run 13, 8050a9b |
-| Hold, scan shift, every corner | >= 0 | +12.7 ps worst (FF); scan ports met (run 11a: -82.2 ps from scan_in[5], -21.4 ps at scan_out[7]) | sign-off, run 13, 8050a9b |
-| Clock insertion, clk, from the west pin | at most 350 ps | 348.6 ps SS, 274.1 TT, 234.4 FF (latest late arrival, 5% derate) | `make clock-report`, run 13 |
-| Clock skew over all sinks, SRAM clock pins included | at most 80 ps | 44.3 ps SS, 36.1 TT, 32.9 FF | `make clock-report`, run 13 |
-| pclk insertion and skew | 350 ps, 80 ps | 205.4 ps, 23.5 ps at SS | `make clock-report`, run 13 |
-| Clock pin slew at TT, tree, propagated clocks (sign-off clocks) | at most 60 ps | 71.35 ps on 1 of 13,972 pins (miss) | sign-off, run 13, 8050a9b |
-| Slew at every corner (Liberty limit) | at most 320 ps | none over at SS; 9 pins at TT, 24 at FF, worst 337.0 ps, all clock-gate SE pins (miss; run 11a: 36 pins at SS) | sign-off, run 13, 8050a9b |
-| Buffer at every switching port | all ports | passes | sign-off, run 13, 8050a9b |
-| Scan chains | 8, balanced within 5% | 1,746 to 1,747 stages (0.06%), 1 lockup latch; shift simulation passes on the final netlist | `make scan-sim`, run 13 |
-| Reset X check | no unknown control output | passes | `make xcheck`, run 13 |
-| Synthesized cells | about 49,000 (estimate), locked ceiling 98,000 | 110,807 | sign-off size check passes, run 13 |
-| SLVT share | at most 32% of cells | 15.3% | `make vt-share`, run 13 |
-| Static IR drop | at most 3% per rail | passes | sign-off ir, run 13, 8050a9b |
-| Power at the workload | none | 56.0 mW | sign-off power, run 13, 8050a9b |
-| Routing | M1 to M7 signals, grid on M8 and M9 | passes | sign-off routing, run 13, 8050a9b |
-| DRC | no class beyond a stock block's | no judged marker (run 11a: 179 V1.S.3) | sign-off drc, run 13, 8050a9b |
-| LVS | clean | passes (no device extraction: the kit has no LVS deck) | sign-off lvs, run 13, 8050a9b |
-| Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 13 |
-| Liberty models against the routed block | within 10 ps | 70 (SS), 44 (TT), 31 (FF) figures off (miss) | `make check-views`, run 13 |
-| Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.981 um (M2) | `make stack-check`, run 13 |
+| Throughput | 500 ACKs per 1,000 cycles | 500 | sign-off bench, run 14, 2709519 |
+| Latency, ACK register to update register | at most 48 cycles | 40 | sign-off bench, run 14, 2709519 |
+| Bench, 11 runs against the reference model | all pass | 15 of 15 items pass | sign-off, run 14, 2709519 |
+| Gate-level simulation, synthesized and final netlists | all pass | 22 of 22 | sign-off, run 14, 2709519 |
+| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | sign-off, run 14, 2709519 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off, run 14, 2709519 |
+| Equivalence, RTL and netlist checks, crossings, structure | pass | pass | sign-off, run 14, 2709519 |
+| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +17.6 ps | sign-off, run 14, 2709519 |
+| Hold, func, every corner | >= 0 | +11.2 ps worst (FF) | sign-off, run 14, 2709519 |
+| Hold, scan shift, every corner | >= 0 | +11.2 ps worst (FF); scan ports met (run 11a: -82.2 ps from scan_in[5], -21.4 ps at scan_out[7]) | sign-off, run 14, 2709519 |
+| Clock insertion, clk, from the west pin | at most 350 ps | 345.7 ps SS, 271.4 TT, 231.6 FF (latest late arrival, 5% derate) | `make clock-report`, run 14 |
+| Clock skew over all sinks, SRAM clock pins included | at most 80 ps | 50.7 ps SS, 40.7 TT, 35.9 FF | `make clock-report`, run 14 |
+| pclk insertion and skew | 350 ps, 80 ps | 204.6 ps, 22.4 ps at SS | `make clock-report`, run 14 |
+| Clock pin slew at TT, tree, propagated clocks (sign-off clocks) | at most 60 ps | 58.74 ps worst of 13,972 pins (run 13: 71.35 ps) | sign-off, run 14, 2709519 |
+| Slew at every corner (Liberty limit) | at most 320 ps | none over; worst 284.3 ps at SS (run 13: 24 clock-gate SE pins over at FF) | sign-off, run 14, 2709519 |
+| Buffer at every switching port | all ports | passes | sign-off, run 14, 2709519 |
+| Scan chains | 8, balanced within 5% | 1,746 to 1,747 stages (0.06%), 1 lockup latch; shift simulation passes on the final netlist | `make scan-sim`, run 14 |
+| Reset X check | no unknown control output | passes | `make xcheck`, run 14 |
+| Synthesized cells | about 49,000 (estimate), locked ceiling 98,000 | 110,807 | sign-off size check passes, run 14 |
+| SLVT share | at most 32% of cells | 15.3% | `make vt-share`, run 14 |
+| Static IR drop | at most 3% per rail | passes | sign-off ir, run 14, 2709519 |
+| Power at the workload | none | 55.9 mW | sign-off power, run 14, 2709519 |
+| Routing | M1 to M7 signals, grid on M8 and M9 | passes | sign-off routing, run 14, 2709519 |
+| DRC | no class beyond a stock block's | no judged marker (run 11a: 179 V1.S.3) | sign-off drc, run 14, 2709519 |
+| LVS | clean | passes (no device extraction: the kit has no LVS deck) | sign-off lvs, run 14, 2709519 |
+| Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 14 |
+| Liberty models against the routed block | within 10 ps | 1,024 figures a corner, largest difference 1.3 ps (SS), 1.2 (TT, FF) | `make check-views`, run 14 |
+| Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.972 um (M4) | `make stack-check`, run 14 |
 | Continuous integration time | 20 minutes | 15.8 minutes with 8 threads (b7ae07a), 17.7 with 4 beside a sign-off run (8050a9b) | CI |
 
 What is open, and why:
 
-- **Slew on the clock gates' test enables**: the 1,195 SE pins hang on
-  `scan_mode` in groups of about 78 behind BUFx24 cells, and the far pins
-  reach 337 ps at FF. The clock gates are split by location in the tree
-  stage, and every copy joins its gate's SE net. The test enable is to get a
-  buffer tree of its own after the split, as `scan_en` has with leaves of
-  24, which needs a new tree and a full run.
-- **Clock pin slew**: the tree builder hung the first stage of the core
-  reset synchronizer on a level-3 net of the register tree, where its clock
-  pin sees 71.35 ps at TT.
-- **Liberty models**: each output arc of a model holds one delay table,
-  written at the late condition, so the models' output hold figures lie 10
-  to 22 ps above the block's earliest clock-to-output at SS. The models also
-  have hold arcs to scan_out that the block's functional constraints do not
-  time. The integration notes ask for 25 ps of hold margin at the outputs.
-- **Clock insertion** meets 350 ps at SS by 1.4 ps only.
+- **Narrow margins**: the clock insertion at SS meets 350 ps by 4.3 ps, and
+  the worst clock pin slew at TT meets 60 ps by 1.26 ps.
+- **Timing views**: each corner has a late and an early Liberty model, and
+  the early one must be read as the minimum library (integration notes). The
+  models have no hold arc at `scan_in`, since the functional constraints
+  exclude it.
 - The cell count is more than twice the estimate because ASAP7's
   speed-mapped arithmetic uses many small cells, and the five lanes with
   their dividers hold 62% of them. It is above the locked ceiling of 98,000
@@ -102,7 +88,7 @@ What is open, and why:
 - The region guides hold weakly, so the area under the notch is still
   lightly used (review row R12).
 - Stacked copies: DRC, contacts, supply nets and spacing at the seam pass on
-  run 13's GDS (`make stack-check`, nearest shapes 0.981 um apart on M2);
+  run 14's GDS (`make stack-check`, nearest shapes 0.972 um apart on M4);
   LVS of a pair was not run, since the kit has no LVS deck (review row R18).
 
 ## Tools
@@ -123,7 +109,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make finish` | clock tree, routing, fill, final report and GDS |
 | `make eco` | timing, slew and scan shift hold repair on the routed block, final report and GDS (flow variant `eco`) |
-| `make views` | Liberty models at SS, TT and FF, SPEF, LEF, netlist and SDC of the final block |
+| `make views` | late and early Liberty models at SS, TT and FF, SPEF, LEF, netlist and SDC of the final block |
 | `make check-views` | the models against the routed block |
 | `make clock-report` | insertion delay and skew at SS, TT and FF on the views' parasitics |
 | `make vt-share`, `make scan-sim` | SLVT share, scan shift simulation on the final netlist |
@@ -144,7 +130,7 @@ seen to fail once on a bad input, as listed below.
 | `scripts/xcheck_reset.py` | no unknown control output after reset | RTL with one valid bit's reset removed |
 | `scripts/clock_report.tcl` | insertion and skew at SS, TT and FF | a 40 ps limit, and the run 5 tree at SS |
 | `scripts/vt_share.tcl` | SLVT share at most 32% | a copy with half the cells swapped to SLVT |
-| `scripts/check_views.tcl` | Liberty arcs against the routed block | a 2 ps tolerance on a small test block |
+| `scripts/check_views.tcl` | late and early Liberty models against the routed block | a 2 ps tolerance on a small test block; an early model with one arc raised by 15 ps, and one with that arc removed |
 | `scripts/stack_check.py` | DRC, contacts, supply shorts and spacing at the seam of two stacked copies | the upper copy lowered by one row (0.27 um) and by five rows (1.35 um) |
 | `flow/repair_sdc.tcl` | writes the flow's repair constraints, and stops if a line it changes is missing | functional constraints without the scan_out hold false path |
 | `scripts/path_excerpts.py` | writes the worst path of each sign-off timing report | a missing timing folder |
