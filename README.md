@@ -7,7 +7,7 @@ bottleneck, smooths the flow's utilization and sends a new congestion window,
 one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
-The design is **signed off** at its targets. It has been carried at full
+The design is **signed off**. It has been carried at full
 size from RTL to a routed, streamed block with scan chains, a designed clock
 tree and an ECO stage. On the last full run (run 14, flow and ECO) the full
 `signoff run signoff/ferrara_cce.toml` in both modes and at every corner
@@ -70,7 +70,7 @@ flow inputs).
 | Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 14 |
 | Liberty models against the routed block | within 10 ps | 1,024 figures a corner, largest difference 1.3 ps (SS), 1.2 (TT, FF) | `make check-views`, run 14 |
 | Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.972 um (M4) | `make stack-check`, run 14 |
-| Continuous integration time | 20 minutes | 15.8 minutes with 8 threads (b7ae07a), 17.7 with 4 beside a sign-off run (8050a9b) | CI |
+| Continuous integration time | 20 minutes | 15.6 minutes with 8 threads (d1eb1c6), 17.7 with 4 beside a sign-off run (8050a9b) | CI |
 
 What is open, and why:
 
