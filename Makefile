@@ -178,10 +178,14 @@ scan-sim: eco
 	    --chains $(RESULTS)/scan_chains.txt
 
 # The whole sign-off: every stage from a clean checkout, the command's full
-# run, and the project's own checks. It takes hours.
+# run, and the project's own checks. It takes hours. The own checks run even
+# when the command fails, and the target then fails with it.
+SIGNOFF_ARGS ?=
+
 signoff: eco views
-	-signoff run signoff/ferrara_cce.toml -j $(NUM_CORES)
+	signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
 	$(MAKE) check-views clock-report vt-share stack-check scan-sim xcheck
+	exit $$(cat build/signoff.status)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \
