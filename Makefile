@@ -147,18 +147,24 @@ eco: finish
 
 VIEWS := build/views
 
+# One session a corner and mode. The functional session writes the SPEF that
+# the shift session reads.
 views: eco
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-	    CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
-	        openroad -no_init -exit flow/views.tcl || exit 1; \
+	    for mode in func shift; do \
+	        CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
+	            openroad -no_init -exit flow/views.tcl || exit 1; \
+	    done; \
 	done
 	cp $(FINAL)/6_final.gds $(VIEWS)/ferrara_cce.gds
 
 check-views: views
 	for corner in SS TT FF; do \
-	    CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
-	        openroad -no_init -exit scripts/check_views.tcl || exit 1; \
+	    for mode in func shift; do \
+	        CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
+	            openroad -no_init -exit scripts/check_views.tcl || exit 1; \
+	    done; \
 	done
 
 clock-report: views

@@ -59,14 +59,19 @@ late view. It must be read as the minimum library of its corner
 (``read_liberty -min`` or ``define_scene -liberty_min`` in OpenSTA), or the
 chip's hold checks at the block's outputs are optimistic by that much.
 
-The views carry the clock-to-output of ``scan_out`` for the shift mode,
-which the functional constraints do not check for hold. Each scan output
-whose chain ends far from its pin is repeated about every 60 um, so the port
-net is short and the views' lumped load describes it (within 1.3 ps of the
-block at every corner, run 14). The views have no hold arc at ``scan_in``,
-since the functional constraints exclude it, so shift-mode hold at the scan
-inputs must be checked flat or against the shift-mode budgets of the
-Ferrara-CCE Specification, section 11.
+Each corner also has a late and an early shift-mode view
+(``ferrara_cce_SS_shift.lib`` and ``ferrara_cce_SS_shift_early.lib``), for the
+chip's scan timing, with its own SDC (``ferrara_cce_shift.sdc``). These views
+hold the setup and hold arcs of ``scan_in``, ``scan_en`` and ``scan_mode``
+and the clock-to-output of ``scan_out``. They are written from the shift
+constraints without the mode's case analysis, because OpenSTA passes no
+clock edge through a clock gate whose SE pin is held at 1, and the registers
+behind the gates would get no arc. The functional views have no hold arc at
+``scan_in``, since the functional constraints exclude it, and must not be
+used for shift timing.
+
+Each scan output whose chain ends far from its pin is repeated about every
+60 um, so the port net is short and the views' lumped load describes it.
 
 5. Power
 ========

@@ -1,8 +1,8 @@
 # ============================================================================
 # check_views.tcl            Liberty model against the routed block
 # ============================================================================
-# Usage: CORNER=SS|TT|FF [VIEWS=build/views] [ODB=...] [TOLERANCE_PS=10]
-#        openroad -no_init -exit scripts/check_views.tcl
+# Usage: CORNER=SS|TT|FF [MODE=func|shift] [VIEWS=build/views] [ODB=...]
+#        [TOLERANCE_PS=10] openroad -no_init -exit scripts/check_views.tcl
 # The routed block, and the model in a harness of its own, are timed with the
 # same port constraints: zero input and output delays on each arc's clock, no
 # uncertainty, no input driver and the same output load. The harness reads the
@@ -30,23 +30,25 @@ proc spef_divider {file} {
 }
 
 proc fail {reason} {
-  puts "check_views $::corner: FAIL ($reason)"
+  puts "check_views $::corner $::mode: FAIL ($reason)"
   exit 1
 }
 
 set corner    [setting CORNER TT]
+set mode      [setting MODE func]
+set suffix    [expr {$mode eq "func" ? "" : "_$mode"}]
 set views     [setting VIEWS build/views]
 set results   [setting RESULTS build/flow/results/asap7/ferrara_cce/base]
 set odb       [setting ODB $results/6_final.odb]
 set design    [setting DESIGN ferrara_cce]
 set spef      [setting SPEF $views/${design}_$corner.spef]
-set model     [setting MODEL $views/${design}_$corner.lib]
-set early_model [setting MODEL_EARLY $views/${design}_${corner}_early.lib]
-set model_sdc [setting MODEL_SDC $views/${design}_model.sdc]
+set model     [setting MODEL $views/${design}_${corner}${suffix}.lib]
+set early_model [setting MODEL_EARLY $views/${design}_${corner}${suffix}_early.lib]
+set model_sdc [setting MODEL_SDC $views/${design}${suffix}_model.sdc]
 set tolerance [setting TOLERANCE_PS 10]
 set load      [setting LOAD_FF 5]
 set part      [setting CHECK_VIEWS_PART block]
-set work      $views/check_$corner
+set work      $views/check_${corner}${suffix}
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 foreach file [list $odb $spef $model $early_model $model_sdc] {
@@ -201,10 +203,10 @@ read_liberty $library_dir/fakeram_256x128.lib
 # arcs, and the hand-off SDC carries their bounds.
 # The models' clock-to-output arcs ignore every exception to the port, and
 # the shift mode times scan_out hold on them. The block is therefore timed
-# without the hold false paths to output ports as well. shift.sdc itself is
-# not read here, because with its case analysis (SE at 1) OpenSTA disables
-# the clock gates' CLK to GCLK arcs and seven of the eight scan_out ports
-# get no arrival.
+# without the hold false paths to output ports as well. The shift model's
+# constraints come without the mode's case analysis, as the model was
+# written, since with SE held at 1 OpenSTA disables the clock gates' CLK to
+# GCLK arcs and seven of the eight scan_out ports get no arrival.
 set channel [open $model_sdc]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
@@ -319,7 +321,7 @@ set compared 0
 set worst 0.0
 set worst_item ""
 puts ""
-puts "Model $model against the routed block at $corner (ps, tolerance $tolerance)"
+puts "Model $model against the routed block at $corner, $mode mode (ps, tolerance $tolerance)"
 
 # Clock insertion delay
 dict for {pin types} $tree_path {
@@ -376,7 +378,7 @@ if {$compared == 0} {
   fail "nothing was compared"
 }
 if {$failures > 0} {
-  puts "check_views $corner: FAIL ($failures figures off by more than $tolerance ps or missing)"
+  puts "check_views $corner $mode: FAIL ($failures figures off by more than $tolerance ps or missing)"
   exit 1
 }
-puts "check_views $corner: PASS"
+puts "check_views $corner $mode: PASS"

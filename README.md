@@ -76,10 +76,11 @@ What is open, and why:
 
 - **Narrow margins**: the clock insertion at SS meets 350 ps by 4.3 ps, and
   the worst clock pin slew at TT meets 60 ps by 1.26 ps.
-- **Timing views**: each corner has a late and an early Liberty model, and
-  the early one must be read as the minimum library (integration notes). The
-  models have no hold arc at `scan_in`, since the functional constraints
-  exclude it.
+- **Timing views**: each corner and mode has a late and an early Liberty
+  model, and the early one must be read as the minimum library (integration
+  notes). The shift-mode models are written without the mode's case
+  analysis, since OpenSTA passes no clock through a clock gate whose SE pin
+  is held at 1, so they also carry arcs for the scan controls.
 - The cell count is more than twice the estimate because ASAP7's
   speed-mapped arithmetic uses many small cells, and the five lanes with
   their dividers hold 62% of them. It is above the locked ceiling of 98,000
@@ -109,7 +110,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make finish` | clock tree, routing, fill, final report and GDS |
 | `make eco` | timing, slew and scan shift hold repair on the routed block, final report and GDS (flow variant `eco`) |
-| `make views` | late and early Liberty models at SS, TT and FF, SPEF, LEF, netlist and SDC of the final block |
+| `make views` | late and early Liberty models of both modes at SS, TT and FF, SPEF, LEF, netlist and the SDC of each mode of the final block |
 | `make check-views` | the models against the routed block |
 | `make clock-report` | insertion delay and skew at SS, TT and FF on the views' parasitics |
 | `make vt-share`, `make scan-sim` | SLVT share, scan shift simulation on the final netlist |
@@ -130,7 +131,7 @@ seen to fail once on a bad input, as listed below.
 | `scripts/xcheck_reset.py` | no unknown control output after reset | RTL with one valid bit's reset removed |
 | `scripts/clock_report.tcl` | insertion and skew at SS, TT and FF | a 40 ps limit, and the run 5 tree at SS |
 | `scripts/vt_share.tcl` | SLVT share at most 32% | a copy with half the cells swapped to SLVT |
-| `scripts/check_views.tcl` | late and early Liberty models against the routed block | a 2 ps tolerance on a small test block; an early model with one arc raised by 15 ps, and one with that arc removed |
+| `scripts/check_views.tcl` | late and early Liberty models of each mode against the routed block | a 2 ps tolerance on a small test block; an early model with one arc raised by 15 ps, and one with that arc removed; a shift-mode early model with the hold arc of `scan_in[2]` raised by 15 ps (run 14's block at TT) |
 | `scripts/stack_check.py` | DRC, contacts, supply shorts and spacing at the seam of two stacked copies | the upper copy lowered by one row (0.27 um) and by five rows (1.35 um) |
 | `flow/repair_sdc.tcl` | writes the flow's repair constraints, and stops if a line it changes is missing | functional constraints without the scan_out hold false path |
 | `scripts/path_excerpts.py` | writes the worst path of each sign-off timing report | a missing timing folder |
