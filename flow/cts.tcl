@@ -225,7 +225,14 @@ puts "cts: $removed buffers of the old test enable nets removed"
 detailed_placement
 
 # Each gate drives its group directly, so the tree builder stops at the gates
-set ::gated_nets [lsort -unique $::gated_nets]
+# The nets are kept in the order of their names. Sorted as object handles,
+# which hold memory addresses, their order changed from run to run, and runs
+# 14 and 15 padded 275 and 276 gates from the same placement.
+set gated_by_name {}
+foreach net $::gated_nets {
+  dict set gated_by_name [$net getName] $net
+}
+set ::gated_nets [lmap name [lsort [dict keys $gated_by_name]] {dict get $gated_by_name $name}]
 foreach net $::gated_nets {
   cts::set_skip_clock_nets $net
 }
