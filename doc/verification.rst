@@ -23,7 +23,9 @@ Ferrara-CCE Interface Specification. The runs are listed below.
    ``workload``       640 ACKs at full rate over 96 flows in both banks,
                       throughput and power activity
    ``clear``          FLOW_CLEAR against an ACK of its flow in flight, reuse of
-                      the flow, refused indices, a clear during a commit
+                      the flow, refused indices, a clear during a commit, and
+                      22 episodes with an APB reset from the setup phase of
+                      the FLOW_CLEAR write to after its access
    ``distance``       ACKs of one flow at every distance from 1 to 21, hop 4
                       the bottleneck
    ``distance_gaps``  the same distances with empty slots and other flows
@@ -56,6 +58,42 @@ other windows than either. The bench takes the side of the first update that
 tells the two apart and fails any later update of the episode that leaves it.
 Each episode also reads the written registers back at their reset values, and
 uses flows of its own, which are not used again.
+
+An APB reset during a FLOW_CLEAR may leave the flow cleared or with its
+state, and every other flow must keep its state (Ferrara-CCE Interface
+Specification, section 6). Each clear episode of the ``clear`` run gives a
+flow three ACKs and writes FLOW_CLEAR to it. The reset pin falls at a
+``pclk`` falling edge counted from the setup phase of the write, as listed
+below, and stays low for four ``pclk`` cycles. The requester is reset with
+the port, so it drops an access that has not ended when the pin falls.
+
+.. table:: Reset edges of the clear episodes
+
+   ============  ==========================================================
+   Edges         Position of the reset
+   ============  ==========================================================
+   1             before the access phase
+   2 to 7        while the request crosses, up to the edge at which
+                 ``apb_pready`` is seen (edge 7 with the present RTL)
+   8 to 12       just after the access has ended
+   16, 24        well after the access
+   2 to 9        again, with no ACK offered during the crossing
+   ============  ==========================================================
+
+The model computes every update of the episode with the flow kept and with
+it cleared. Once any clear still in the synchronizers has entered the core
+or been dropped, the flow takes three ACKs, each of which gives another
+window on the two sides. The bench takes the side of the first update that
+tells them apart, fails any later update that leaves it, and fails a flow
+that kept its state although its access ended before the reset. ACKs of
+other flows in the same stretch, flow 0 among them because 0 is the reset
+value of the clear's index, are held to the model alone. The first access
+after the reset is a FLOW_CLEAR of another flow of the episode, whose next
+ACKs must be first ACKs, and the registers written before the episode read
+their reset values afterwards. With the present RTL the reset at edge 1
+leaves the flow with its state and the other 21 episodes clear it. The
+episodes have been run in the sign-off's bench, coverage and mutant checks
+on the RTL, but not yet in the gate-level runs.
 
 A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
 register unknown and checks that no control output is unknown after reset.
@@ -98,7 +136,6 @@ catch them, for the reasons below. Both stay listed.
 
 The following are not tested:
 
-* a FLOW_CLEAR interrupted by an APB reset
 * the wrap of DROP_COUNT
 * FLOWS other than 512
 * the scan outputs in functional use, which the interface leaves undefined

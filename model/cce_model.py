@@ -2,6 +2,8 @@
 # cce_model.py               Ferrara-CCE bit-exact reference model
 # ============================================================================
 
+import copy
+
 FLOWS = 512
 HOPS  = 5
 
@@ -198,7 +200,7 @@ class Core:
 
     def clear(self, flow):
         if flow < FLOWS:
-            self.flows[flow].seen = False
+            self.flows[flow] = Flow()
 
     def rate(self, db, dt):
         return min((db << 16) // dt, RATE_MAX) if dt else RATE_MAX
@@ -329,6 +331,12 @@ def self_test():
     zero = [(0, 0, 0, 0)] * 5
     assert core.ack(5, 0, 10, 0, zero) == 250000
     assert core.ack(5, 1, 20, 0, zero) == 4001938
+
+    # FLOW_CLEAR: the next ACK is the flow's first, and no other flow moves
+    other = copy.deepcopy(core.flows[3])
+    core.clear(5)
+    assert core.ack(5, 2, 30, 0, zero) == 250000
+    assert vars(core.flows[3]) == vars(other)
 
     # Serial compare at the half-range boundary
     assert serial_after(1 << 23, 1) and not serial_after((1 << 23) + 1, 1)

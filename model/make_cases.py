@@ -42,6 +42,7 @@ APB_POLL  = 16
 APB_TIMED = 32
 APB_AFTER = 64
 APB_RESET = 128
+APB_CUT   = 256
 
 STIM_MAGIC   = 0xCCE57100
 EXPECT_MAGIC = 0x0CCE
@@ -241,6 +242,7 @@ class Scenario:
         self.noise = True
         self.branch = None
         self.episode = 0
+        self.clear_episode = False
         self.retired = set()
 
     def op(self, code, arg=0, aux=0, payload=0):
@@ -261,7 +263,8 @@ class Scenario:
         payload = bus | ((hops & 7) << 320) | ((snd_nxt & MASK_SEQ) << 323) | ((seq & MASK_SEQ) << 347) | ((flow & 0x3FF) << 371)
         self.op(OP_ACK, arg=gap, payload=payload)
         if window is not None:
-            self.expected.append((self.acks, self.epoch & 0xF, flow, window, other, self.episode if self.branch else 0))
+            self.expected.append((self.acks, self.epoch & 0xF, flow, window, other, self.episode if self.branch else 0,
+                                  self.clear_episode))
         self.acks += 1
         return window
 
@@ -307,9 +310,17 @@ class Scenario:
         self.apb(flags, FLOW_CLEAR, flow)
         if not error:
             self.core.clear(flow)
+            if self.branch:
+                self.branch.clear(flow)
             if not block:
                 self.clearing.add(flow)
         return error
+
+    def clear_reset(self, flow, edge):
+        assert not self.registers.write_error(FLOW_CLEAR, flow)
+        self.apb(APB_WRITE | APB_CUT, FLOW_CLEAR, flow, poll=edge)
+        self.clearing.add(flow)
+        self.registers.reset()
 
     # Commit with the ACK port held
     def arm(self):
@@ -349,11 +360,16 @@ class Scenario:
         self.op(OP_APB_RESET, arg=(1 if during else 0) | delay << 1, aux=cycles)
         self.registers.reset()
 
-    # An APB reset during a commit leaves the core with either configuration
-    def fork(self, config):
+    # An APB reset during a commit leaves the core with either configuration,
+    # and one during a FLOW_CLEAR with the flow cleared or not
+    def fork(self, config=None, clear=None):
         self.episode = self.episode % 255 + 1
         self.branch = copy.deepcopy(self.core)
-        self.branch.load(config)
+        self.clear_episode = clear is not None
+        if config:
+            self.branch.load(config)
+        if self.clear_episode:
+            self.branch.clear(clear)
 
     def join(self, flows):
         self.branch = None
@@ -402,10 +418,10 @@ class Scenario:
             handle.write(HEADER + "\n")
             handle.write("// Run %s: %d updates\n" % (self.name, len(self.expected)))
             handle.write("%x\n" % (0xE << 60 | EXPECT_MAGIC << 32 | len(self.expected)))
-            for index, epoch, flow, window, other, episode in self.expected:
+            for index, epoch, flow, window, other, episode, clear in self.expected:
                 word = 1 << 60 | index << 38 | epoch << 34 | flow << 24 | window
                 if episode:
-                    word |= episode << 88 | other << 64
+                    word |= episode << 88 | other << 64 | (1 if clear else 0) << 56
                 handle.write("%014x\n" % word)
 
 
@@ -520,6 +536,85 @@ def commit_reset_episode(scenario, flows, offset, idle):
 
 
 # ----------------------------------------------------------------------------
+# APB reset during a FLOW_CLEAR
+# ----------------------------------------------------------------------------
+
+# Each episode is (edge, busy). The reset pin falls at the given pclk falling
+# edge after the setup phase of the write: edge 1 comes before the access
+# phase, the middle edges while the request crosses, and the last ones after
+# the access has ended. Busy episodes send ACKs of other flows meanwhile.
+CLEAR_EPISODES = ([(edge, True) for edge in range(1, 13)] + [(16, True), (24, True)]
+                  + [(edge, False) for edge in range(2, 10)])
+
+# The APB side drops its request within 2 pclk of the reset pin (10.1 ns,
+# 10 clk), the core sees the drop within 3 clk, and a request it saw before
+# that takes the next slot (2 clk) and holds it (2 clk). A clear still in the
+# synchronizers has thus entered or been dropped 17 clk after the pin falls.
+# The wait counts from the pin's release, which is 4 pclk later still.
+CLEAR_SETTLE = 10 + 3 + 2 + 2
+
+# Written before each episode, so that the reads after it show the reset
+CLEAR_REGISTERS = configuration(base_rtt=9000, target_u=3700, add_step=2500, stage_limit=3, init_window=200000)
+
+
+def clear_telling(core, acks):
+    """True when every ACK gives another window on the flow cleared than kept."""
+    kept = windows(core, core.config, acks)
+    cleared = windows(Core(), core.config, acks)
+    return all(a != b for a, b in zip(kept, cleared))
+
+
+def clear_reset_episode(scenario, everyone, zero, flows, edge, busy):
+    """FLOW_CLEAR of a flow with state, met by an APB reset.
+
+    The flow comes out cleared or kept, every other flow kept, the port takes
+    the next FLOW_CLEAR normally and the registers read their reset values.
+    """
+    rng = scenario.rng
+    target, witness, later = [FlowSource(rng, flow) for flow in flows]
+    scenario.program(CLEAR_REGISTERS, entries=(0, 1))
+
+    # State on the episode's flows
+    for _ in range(3):
+        for source in (target, witness, later):
+            scenario.send(source.next())
+        traffic(scenario, everyone, rng.randint(0, 3))
+
+    # ACKs of the target for after the reset
+    probe = [target.next() for _ in range(3)]
+    while not clear_telling(scenario.core, probe):
+        probe = [target.next() for _ in range(3)]
+
+    # Clear and reset, then the next clear as the first access after it
+    scenario.fork(clear=target.flow)
+    scenario.clear_reset(target.flow, edge)
+    scenario.clear(later.flow)
+    if busy:
+        traffic(scenario, everyone, 8)
+    scenario.wait_apb()
+    scenario.cycles(CLEAR_SETTLE)
+
+    # Flow 0 takes an ACK in every episode, because 0 is the reset value of
+    # the clear's flow index register.
+    for ack in probe:
+        scenario.send(ack)
+        traffic(scenario, everyone, rng.randint(0, 2))
+    scenario.send(zero.next())
+    scenario.send(witness.next())
+    scenario.send(later.next())
+    scenario.send(later.next())
+    traffic(scenario, everyone, 4)
+
+    # Registers back at their reset values
+    for address in (BASE_RTT, TARGET_U, ADD_STEP, STAGE_LIMIT, INIT_WINDOW, RATE_RECIP, RATE_RECIP + 4,
+                    QUEUE_RECIP, QUEUE_RECIP + 4):
+        scenario.read(address)
+    scenario.read(FLOW_CLEAR, 0)
+    scenario.read(STATUS, 1, mask=0x7)
+    scenario.join(flows)
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
@@ -615,6 +710,14 @@ def run_clear():
     scenario.wait_apb()
     scenario.send(sources[flows[12]].next(), gap=1)
     traffic(scenario, everyone, 30, gap=1)
+
+    # APB reset at pclk edges from the setup phase of a FLOW_CLEAR to after
+    # its access, each with flows of its own
+    free = [flow for flow in range(1, 512) if flow not in sources and flow not in (300, 301)]
+    rng.shuffle(free)
+    for edge, busy in CLEAR_EPISODES:
+        clear_reset_episode(scenario, everyone, sources[0], [free.pop() for _ in range(3)], edge, busy)
+    traffic(scenario, everyone, 40)
 
     scenario.read(STATUS, 1, mask=0x7)
     scenario.quiet_drop_count()
