@@ -162,7 +162,8 @@ Unused bits read as 0 and are ignored on a write. A transfer to any other
 address, a write to a read-only register, a write to BASE_RTT or TARGET_U whose
 field is 0 and a FLOW_CLEAR with a flow index of FLOWS or more give an error
 response. After an APB reset DROP_COUNT reads 0 until its first sample from the
-core arrives.
+core arrives. STATUS bits 0 and 2 show the state of the core, so the reset
+value of STATUS holds only until that state has crossed into the APB domain.
 
 5.3 Configuration and COMMIT
 ----------------------------
@@ -186,11 +187,11 @@ A write to FLOW_CLEAR returns the flow to the unseen state. The access ends
 (``apb_pready`` 1) once the clear has entered the core's pipeline, within one
 slot of the core seeing the request while it accepts ACKs, plus the
 synchronizers in both directions. A request seen in the 16 cycles before
-``ack_ready`` first rises waits for that. Every ACK of the flow taken after the access ends is treated as
-the flow's first. While a commit is being drained the clear waits for it. A
-FLOW_CLEAR written while core ready is 0, or pending when core ready falls,
-completes at once, because the sweep at the end of the core reset clears
-every flow.
+``ack_ready`` first rises waits for that. Every ACK of the flow taken after
+the access ends is treated as the flow's first. While a commit is being
+drained the clear waits for it. A FLOW_CLEAR written while core ready is 0,
+or pending when core ready falls, completes at once, because the sweep at the
+end of the core reset clears every flow.
 
 5.5 DROP_COUNT
 --------------
@@ -228,7 +229,8 @@ edges of ``pclk`` after ``apb_presetn`` rises.
                                configuration and its flow state, and ACK traffic goes on.
                                A commit in progress is abandoned, or completes with the
                                values from before the reset. A FLOW_CLEAR in progress
-                               may or may not take effect.
+                               may or may not take effect, and is settled either way
+                               17 ``clk`` cycles after ``apb_presetn`` rises.
    ==========================  =========================================================
 
 While a domain is in reset its port takes nothing: ``ack_ready`` is 0, and
