@@ -147,17 +147,31 @@ eco: finish
 
 VIEWS := build/views
 
-# One session a corner and mode. The functional session writes the SPEF that
-# the shift session reads.
+# One session a corner and mode, the corners side by side. The functional
+# session writes the SPEF that the shift session reads. The views are
+# written again when the repaired block or their script changes.
 views: eco
-	mkdir -p $(VIEWS)
-	for corner in SS TT FF; do \
-	    for mode in func shift; do \
-	        CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
-	            openroad -no_init -exit flow/views.tcl || exit 1; \
+	@mkdir -p $(VIEWS)
+	@hash=$$({ cat $(STAMPS)/eco.hash; sha256sum flow/views.tcl constraints/func.sdc constraints/shift.sdc; } \
+	        | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(VIEWS)/views.hash 2>/dev/null)" ]; then \
+	    echo "views: up to date"; \
+	else \
+	    rm -f $(VIEWS)/views.hash; \
+	    sessions=""; \
+	    for corner in SS TT FF; do \
+	        ( for mode in func shift; do \
+	              CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb \
+	                  openroad -no_init -exit flow/views.tcl > $(VIEWS)/views_$${corner}_$$mode.log 2>&1 || exit 1; \
+	          done ) & \
+	        sessions="$$sessions $$!"; \
 	    done; \
-	done
-	cp $(FINAL)/6_final.gds $(VIEWS)/ferrara_cce.gds
+	    failed=0; \
+	    for session in $$sessions; do wait $$session || failed=1; done; \
+	    grep -h '^views:' $(VIEWS)/views_*.log; \
+	    if [ $$failed != 0 ]; then echo "views: a session failed, see $(VIEWS)/views_*.log"; exit 1; fi; \
+	    cp $(FINAL)/6_final.gds $(VIEWS)/ferrara_cce.gds && echo "$$hash" > $(VIEWS)/views.hash; \
+	fi
 
 check-views: views
 	for corner in SS TT FF; do \
@@ -190,7 +204,7 @@ SIGNOFF_ARGS ?=
 
 signoff: eco views
 	signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
-	$(MAKE) check-views clock-report vt-share stack-check scan-sim xcheck
+	$(MAKE) -j 6 check-views clock-report vt-share stack-check scan-sim xcheck
 	exit $$(cat build/signoff.status)
 
 clean-flow:
