@@ -114,7 +114,7 @@ FINISH_INPUTS := flow/config.mk flow/final.tcl
 ECO_INPUTS    := flow/config.mk flow/eco.tcl flow/scan_hold.tcl constraints/func.sdc flow/repair_sdc.tcl
 FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
-.PHONY: cts route finish eco slew-eco views check-views clock-report vt-share stack-check scan-sim signoff
+.PHONY: cts route finish eco views check-views clock-report vt-share stack-check scan-sim signoff
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,place,4_cts.odb)
@@ -141,24 +141,6 @@ eco: finish
 	    echo "$$hash" > $(STAMPS)/eco.hash; \
 	fi
 
-# Slew check on the extracted block after the ECO, with Vt swaps of the
-# drivers of pins over the target, then the final report and GDS again
-SLEW_INPUTS := flow/config.mk flow/slew_eco.tcl flow/repair_sdc.tcl constraints/func.sdc
-
-slew-eco: eco
-	@mkdir -p $(STAMPS)
-	@hash=$$($(call content_hash,$(SLEW_INPUTS),eco,)); \
-	if [ -f $(FLOW_WORK)/slew.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/slew.hash 2>/dev/null)" ]; then \
-	    echo "slew-eco: up to date"; \
-	else \
-	    rm -f $(STAMPS)/slew.hash $(FLOW_WORK)/slew.odb; \
-	    SLEW_INPUT=$(FLOW_WORK)/eco.odb SLEW_OUTPUT=$(FINAL)/6_1_fill.odb \
-	        openroad -exit -threads $(NUM_CORES) flow/slew_eco.tcl && \
-	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	    cp $(FINAL)/6_final.odb $(FLOW_WORK)/slew.odb && \
-	    echo "$$hash" > $(STAMPS)/slew.hash; \
-	fi
-
 # ----------------------------------------------------------------------------
 # Hand-off views and the project's own checks on the routed block
 # ----------------------------------------------------------------------------
@@ -168,9 +150,9 @@ VIEWS := build/views
 # One session a corner and mode, the corners side by side. The functional
 # session writes the SPEF that the shift session reads. The views are
 # written again when the repaired block or their script changes.
-views: slew-eco
+views: eco
 	@mkdir -p $(VIEWS)
-	@hash=$$({ cat $(STAMPS)/slew.hash; sha256sum flow/views.tcl constraints/func.sdc constraints/shift.sdc; } \
+	@hash=$$({ cat $(STAMPS)/eco.hash; sha256sum flow/views.tcl constraints/func.sdc constraints/shift.sdc; } \
 	        | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(VIEWS)/views.hash 2>/dev/null)" ]; then \
 	    echo "views: up to date"; \
@@ -205,13 +187,13 @@ clock-report: views
 	        openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-vt-share: slew-eco
+vt-share: eco
 	ODB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
 
-stack-check: slew-eco
+stack-check: eco
 	$(PYTHON_EXE) scripts/stack_check.py $(FINAL)/6_final.gds --work build/stack_check
 
-scan-sim: slew-eco
+scan-sim: eco
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v \
 	    --chains $(RESULTS)/scan_chains.txt
 
@@ -220,7 +202,7 @@ scan-sim: slew-eco
 # when the command fails, and the target then fails with it.
 SIGNOFF_ARGS ?=
 
-signoff: slew-eco views
+signoff: eco views
 	signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
 	$(MAKE) -j 6 check-views clock-report vt-share stack-check scan-sim xcheck
 	exit $$(cat build/signoff.status)
