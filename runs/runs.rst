@@ -32,6 +32,8 @@ figure that the run's stage does not give.
    13a  bd0d1d9     eco      +14.00       0          +12.70     0         0         54%   110,807     013_repair_constraints.rst
    14   fa9d711     final    +16.85       0          +2.62      0         --        54%   110,807     014_test_enable_tree.rst
    14a  fa9d711     eco      +17.60       0          +11.18     0         0         54%   110,807     014_test_enable_tree.rst
+   15   7c22993     final    +16.98       0          +1.97      0         --        54%   110,807     015_rebuild.rst
+   15a  7c22993     eco      +13.89       0          +12.55     0         0         54%   110,807     015_rebuild.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Overflow at placement is the global placer's routing estimate; from run 7 on

@@ -7,13 +7,15 @@ bottleneck, smooths the flow's utilization and sends a new congestion window,
 one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
-The design is **signed off**. It has been carried at full
-size from RTL to a routed, streamed block with scan chains, a designed clock
-tree and an ECO stage. On the last full run (run 14, flow and ECO) the full
-`signoff run signoff/ferrara_cce.toml` in both modes and at every corner
-ends `SIGNOFF PASS`, with nothing pending. The project's own checks pass on
-the same block, the Liberty models included. The items that remain are
-listed under the table.
+The design is **not signed off at the present commit**. Run 14 (flow of
+commit fa9d711, sign-off of 2709519) ended `SIGNOFF PASS` in both modes and
+at every corner. Run 15 rebuilt the block from an empty build folder with
+`make signoff` after the tree stage was made repeatable (commit 7c22993),
+and ended `SIGNOFF FAIL` on one class: two pins 5 and 10 ps over the 320 ps
+slew limit at SS, behind a weak cell that the ECO's repair placed on a long
+wire (runs/015_rebuild.rst, signoff/pending). Setup (+13.9 ps) and hold
+(+12.6 ps) are met in that run. The table below gives run 14's figures
+unless a row names run 15.
 
 ![Routed block of run 14 (M4 and M6)](runs/pictures/route_run14.png)
 
@@ -49,14 +51,14 @@ flow inputs).
 | Line and branch coverage | 90% | 99.2% lines, 98.9% branches | sign-off, run 14, 2709519 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off, run 14, 2709519 |
 | Equivalence, RTL and netlist checks, crossings, structure | pass | pass | sign-off, run 14, 2709519 |
-| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +17.6 ps | sign-off, run 14, 2709519 |
+| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +17.6 ps (run 15: +13.9 ps) | sign-off, run 14, 2709519; run 15, 7c22993 |
 | Hold, func, every corner | >= 0 | +11.2 ps worst (FF) | sign-off, run 14, 2709519 |
 | Hold, scan shift, every corner | >= 0 | +11.2 ps worst (FF); scan ports met (run 11a: -82.2 ps from scan_in[5], -21.4 ps at scan_out[7]) | sign-off, run 14, 2709519 |
 | Clock insertion, clk, from the west pin | at most 350 ps | 345.7 ps SS, 271.4 TT, 231.6 FF (latest late arrival, 5% derate) | `make clock-report`, run 14 |
 | Clock skew over all sinks, SRAM clock pins included | at most 80 ps | 50.7 ps SS, 40.7 TT, 35.9 FF | `make clock-report`, run 14 |
 | pclk insertion and skew | 350 ps, 80 ps | 204.6 ps, 22.4 ps at SS | `make clock-report`, run 14 |
 | Clock pin slew at TT, tree, propagated clocks (sign-off clocks) | at most 60 ps | 58.74 ps worst of 13,972 pins (run 13: 71.35 ps) | sign-off, run 14, 2709519 |
-| Slew at every corner (Liberty limit) | at most 320 ps | none over; worst 284.3 ps at SS (run 13: 24 clock-gate SE pins over at FF) | sign-off, run 14, 2709519 |
+| Slew at every corner (Liberty limit) | at most 320 ps | none over; worst 284.3 ps at SS (run 15: 2 pins over at SS, 330.0 ps worst) | sign-off, run 14, 2709519; run 15, 7c22993 |
 | Buffer at every switching port | all ports | passes | sign-off, run 14, 2709519 |
 | Scan chains | 8, balanced within 5% | 1,746 to 1,747 stages (0.06%), 1 lockup latch; shift simulation passes on the final netlist | `make scan-sim`, run 14 |
 | Reset X check | no unknown control output | passes | `make xcheck`, run 14 |
@@ -74,6 +76,11 @@ flow inputs).
 
 What is open, and why:
 
+- **Slew after the ECO** (run 15): two pins over the slew limit at SS, in
+  `signoff/pending`. The ECO's `repair_design` must be kept from the weak
+  cells that the flow bars, and the block laid out again. A Vt swap after the
+  ECO (run 15b) cleared the slew but broke the final database, and was
+  withdrawn.
 - **Narrow margins**: the clock insertion at SS meets 350 ps by 4.3 ps, and
   the worst clock pin slew at TT meets 60 ps by 1.26 ps.
 - **Timing views**: each corner and mode has a late and an early Liberty
