@@ -72,7 +72,7 @@ flow inputs).
 | Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 14 |
 | Liberty models against the routed block | within 10 ps | 1,024 figures a corner, largest difference 1.3 ps (SS), 1.2 (TT, FF) | `make check-views`, run 14 |
 | Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers, 0 contacts, 0 shorts, nearest shapes 0.972 um (M4) | `make stack-check`, run 14 |
-| Continuous integration time | 20 minutes | 15.6 minutes with 8 threads (d1eb1c6), 17.7 with 4 beside a sign-off run (8050a9b) | CI |
+| Continuous integration time | 20 minutes | 13.6 minutes with 8 threads (55c0223), 18.1 with 4 beside a layout run (ef355cb) | CI |
 
 What is open, and why:
 
