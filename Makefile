@@ -134,7 +134,7 @@ eco: finish
 	    echo "eco: up to date"; \
 	else \
 	    rm -f $(STAMPS)/eco.hash $(FLOW_WORK)/eco.odb; \
-	    ECO_INPUT=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL) \
+	    ECO_INPUT=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL) ECO_DONT_USE='$(DONT_USE)' \
 	        openroad -exit -threads $(NUM_CORES) flow/eco.tcl && \
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	    cp $(FINAL)/6_final.odb $(FLOW_WORK)/eco.odb && \

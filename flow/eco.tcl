@@ -202,10 +202,31 @@ puts "eco: $gate_upsized clock gates made ICGx3 (output slew over $slew_limit_ss
 # slew misses where the sign-off of run 11 had found 42, up to 17% over the
 # limit, and 36 remained. It repairs against limits 20% below the Liberty
 # ones.
+#
+# The cells that the flow bars (DONT_USE in the Makefile) are barred here as
+# well for slew and setup repair: without them, repair_design of run 15
+# buffered a 100 um wire with an HB1xp67 delay cell, whose output reached
+# 325 ps at SS against the 320 ps limit, and the sign-off failed on it.
+# Hold repair may use the HB delay cells (HB1xp67 to HB4xp67) besides, as in
+# the ECOs of runs 14 and 15, whose hold buffers were all HB4xp67.
+set barred_cells {}
+foreach pattern [setting ECO_DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}] {
+  foreach cell [get_lib_cells -quiet */$pattern] {
+    lappend barred_cells $cell
+  }
+}
+set_dont_use $barred_cells
+set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+puts "eco: [llength $barred_cells] library cells barred, [llength $delay_cells] delay cells freed for hold repair"
+if {[llength $barred_cells] == 0 || [llength $delay_cells] == 0} {
+  error "eco: the barred or the delay cell list is empty"
+}
+
 set design_margin [setting ECO_DESIGN_MARGIN 20]
 repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_buffer_removal -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Scan port hold paths that the repair left short
