@@ -97,7 +97,7 @@ says which run showed it.
      - Lanes packed under the macro row's west part at up to 84% density, with the region under the notch about 21% full.
      - Lanes run the full width of the south band. The loops sit in the east region beside C.
      - density map and congestion at placement
-     - open: the guides hold weakly, and the area under the notch is lightly used in the routed block of run 11 (picture of run 11); global routing has no overflow (18.8% of resources used)
+     - open: the guides hold weakly, and the area under the notch is lightly used in the routed blocks of runs 11 to 16 (pictures of runs 11, 13, 14, 15 and 16); global routing has no overflow (18.8% of resources used)
    * - R13
      - minor
      - The floorplan fits only 512 flows.
@@ -109,7 +109,7 @@ says which run showed it.
      - A clock trunk at the platform's clock RC costs about 382 ps to the output register.
      - Trunk on M6 and M7 with a non-default rule, and a latency budget per level.
      - clock report at SS
-     - closed, narrowly: 345.7 ps at SS on the routed and repaired block of run 14 (348.6 ps in run 13, 348.4 ps in run 11, 345.5 ps after its ECO, run 11a) (latest late arrival with the 5% derate; 323.3 ps in run 11 as the mean of early and late arrival), against 350 ps. On run 10's placement estimates the latest path took about 119 ps to the tree root (pin and trunk), 128 ps in four tree levels, 45 ps in the leaf buffer and 41 ps in the clock gate
+     - closed, narrowly: 348.6 ps at SS on the routed and repaired block of run 16 (345.7 ps in run 14, 348.6 ps in run 13, 348.4 ps in run 11, 345.5 ps after its ECO, run 11a) (latest late arrival with the 5% derate; 323.3 ps in run 11 as the mean of early and late arrival), against 350 ps. On run 10's placement estimates the latest path took about 119 ps to the tree root (pin and trunk), 128 ps in four tree levels, 45 ps in the leaf buffer and 41 ps in the clock gate
    * - R15
      - serious
      - QUEUE_RECIP in Q0.16 is 0 for any round trip above 2.6 us at 200G, so queues add nothing to u.
@@ -133,4 +133,4 @@ says which run showed it.
      - Stacked copies with an odd row count put VDD of one copy on VSS of the next.
      - An even row count. Rows and grid start two rows inside the north and south edges, so no shape of one copy reaches the next.
      - floorplan check, and DRC and LVS of two stacked copies
-     - open: the floorplan check passes. The stacked-copy check passes on the routed and repaired blocks of run 13 (0 new markers, nearest shapes 0.981 um apart on M2, with the grid's rails on M1 and M2) and run 14 (0 new markers of 64,809, nearest shapes 0.972 um apart on M4). On the routed block of run 11a it stands one copy unmirrored on another, north edge on south edge as the Ferrara-CCE Integration Notes place them (section 1), and checks 3 um either side of the seam. Each of the 65,036 markers of the kit's DRC deck in the pair is also found in one copy alone. No shape of one copy touches a connected shape of the other, and no net joins VDD to VSS or one copy to the other. The nearest shapes of the two copies are 0.945 um apart (M2), and every layer clears its widest spacing rule of the deck. The SRAM macros have no layout in the GDS, so their outlines were measured instead, at 1.057 um. LVS of the pair was not run, since the kit has no LVS deck
+     - open: the floorplan check passes. The stacked-copy check passes on the routed and repaired blocks of run 13 (0 new markers, nearest shapes 0.981 um apart on M2, with the grid's rails on M1 and M2), run 14 (0 new markers of 64,809, nearest shapes 0.972 um apart on M4) and run 16 (0 new markers of 64,805, nearest shapes 0.981 um apart on M2). On the routed block of run 11a it stands one copy unmirrored on another, north edge on south edge as the Ferrara-CCE Integration Notes place them (section 1), and checks 3 um either side of the seam. Each of the 65,036 markers of the kit's DRC deck in the pair is also found in one copy alone. No shape of one copy touches a connected shape of the other, and no net joins VDD to VSS or one copy to the other. The nearest shapes of the two copies are 0.945 um apart (M2), and every layer clears its widest spacing rule of the deck. The SRAM macros have no layout in the GDS, so their outlines were measured instead, at 1.057 um. LVS of the pair was not run, since the kit has no LVS deck

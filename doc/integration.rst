@@ -52,8 +52,8 @@ Each corner has a late view, ``ferrara_cce_SS.lib`` for example, and an
 early view, ``ferrara_cce_SS_early.lib``. The kit gives every input pin a
 capacitance range, and early analysis loads each net with the low end of it,
 so the block's early clock-to-output is shorter than its late one. The
-largest shift of a table from the late view to the early one is 25.2 ps at
-SS, 17.6 ps at TT and 13.5 ps at FF (run 14). The early view holds the early
+largest shift of a table from the late view to the early one is 25.4 ps at
+SS, 17.7 ps at TT and 13.5 ps at FF (run 16). The early view holds the early
 delays, output slews and pin capacitances, and is otherwise the same as the
 late view. It must be read as the minimum library of its corner
 (``read_liberty -min`` or ``define_scene -liberty_min`` in OpenSTA), or the

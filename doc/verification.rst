@@ -93,7 +93,7 @@ ACKs must be first ACKs, and the registers written before the episode read
 their reset values afterwards. With the present RTL the reset at edge 1
 leaves the flow with its state and the other 21 episodes clear it. The
 episodes have been run in the sign-off's bench, coverage, mutant and
-gate-level checks (run 15).
+gate-level checks (runs 15 and 16).
 
 A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
 register unknown and checks that no control output is unknown after reset.

@@ -58,7 +58,9 @@ The full run with ``--record`` (figures in ``signoff.csv``) ended::
 
 Setup is +13.9 ps at SS and hold +12.6 ps, the bench with the new FLOW_CLEAR
 episodes and the gate-level runs pass. ``wire28695`` is an HB1xp67_L that
-the ECO's ``repair_design`` placed on a 24 um wire. The ECO session does not
+the ECO's ``repair_design`` placed 24 um south of its driver, an AO21x2,
+from where it drove 78 um of wire to the flip-flop (cell locations read
+from run 15's ECO database). The ECO session does not
 apply the flow's list of barred cells, and the repair times its own wire
 estimates, which read lower than the extraction. In run 14 the worst slew was
 284.3 ps. The miss stands in ``signoff/pending``. The own checks were not run

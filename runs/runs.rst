@@ -34,8 +34,10 @@ figure that the run's stage does not give.
    14a  fa9d711     eco      +17.60       0          +11.18     0         0         54%   110,807     014_test_enable_tree.rst
    15   7c22993     final    +16.98       0          +1.97      0         --        54%   110,807     015_rebuild.rst
    15a  7c22993     eco      +13.89       0          +12.55     0         0         54%   110,807     015_rebuild.rst
+   16a  bd181d6     eco      +11.39       0          +12.43     0         0         54%   110,807     016_eco_cells.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
+Run 16 starts from run 15's routed block, so it has an ECO row only.
 Overflow at placement is the global placer's routing estimate; from run 7 on
 it is the global router's. Cells are standard cells without fill, taps or
 macros, at synthesis from run 11 on. DRC counts the sign-off's judged markers

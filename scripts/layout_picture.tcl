@@ -2,6 +2,9 @@
 # layout_picture.tcl         Layout picture of a database
 # ============================================================================
 
+# Usage: PICTURE_ODB=... PICTURE_FILE=....png PICTURE_RESOLUTION=0.32 (um a pixel)
+#        QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
 read_db $::env(PICTURE_ODB)
 
 gui::show "
