@@ -146,6 +146,7 @@ seen to fail once on a bad input, as listed below.
 | `flow/repair_sdc.tcl` | writes the flow's repair constraints, and stops if a line it changes is missing | functional constraints without the scan_out hold false path |
 | `scripts/path_excerpts.py` | writes the worst path of each sign-off timing report | a missing timing folder |
 | open clock pin check in `flow/cts.tcl` | no clock pin left open by the tree | the six SRAM clock pins before they are hung on the tree |
+| cell list guard in `flow/eco.tcl` | the ECO's barred cells and the delay cells freed for hold repair are both found in the libraries | a barred list of one pattern that matches no cell (`ECO_DONT_USE='NOSUCHCELL*'`, the guard's lines run on the libraries alone) |
 
 ## Documents
 
