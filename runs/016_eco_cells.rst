@@ -45,6 +45,12 @@ cells and 30 buffers in 20 nets, 24 of them HB1xp67 (23 of the L flavour,
 one SLVT). Run 16's final database holds no HB cell but the 891 HB4xp67_L
 hold buffers (counted from the database).
 
+The ECO was run a second time on its own (``flow/eco.tcl`` at 8 threads,
+from the same routed block, into a scratch folder). It wrote the same
+database: both ``6_1_fill.odb`` files have the SHA-1 708b46c731e6, and the
+log's figures match line for line where printed above. The final report and
+GDS were not repeated.
+
 Sign-off
 ========
 
