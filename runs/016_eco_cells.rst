@@ -48,7 +48,8 @@ hold buffers (counted from the database).
 The ECO was run a second time on its own (``flow/eco.tcl`` at 8 threads,
 from the same routed block, into a scratch folder). It wrote the same
 database: both ``6_1_fill.odb`` files have the SHA-1 708b46c731e6, and the
-log's figures match line for line where printed above. The final report and
+figures it printed (repeaters, clock gates, slew buffers, hold buffers,
+changed nets, slack before extraction) are the same. The final report and
 GDS were not repeated.
 
 Sign-off
