@@ -54,7 +54,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan early placed-checks clean-flow ci function xcheck
+.PHONY: all synth floorplan place check-floorplan region-density early placed-checks clean-flow ci function xcheck
 
 all: place
 
@@ -82,6 +82,10 @@ check-floorplan: place
 	    --odb $(FLOW_WORK)/place.odb --synth-odb $(FLOW_WORK)/synth.odb \
 	    --config flow/config.mk --pins flow/pins.csv
 
+region-density: place
+	ODB=$(FLOW_WORK)/place.odb REPORT=$(FLOW_WORK)/region_density_place.txt \
+	    openroad -no_init -exit scripts/region_density.tcl
+
 early: place
 	signoff run signoff/ferrara_cce.toml --early $(FLOW_WORK)/place.odb -j $(NUM_CORES)
 
@@ -102,7 +106,7 @@ xcheck:
 
 # The test command: function checks, the reset X check, and the flow through
 # detailed placement held to its constraints, taps, grid and floorplan.
-ci: function xcheck place check-floorplan early placed-checks
+ci: function xcheck place check-floorplan region-density early placed-checks
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
@@ -114,7 +118,7 @@ FINISH_INPUTS := flow/config.mk flow/final.tcl
 ECO_INPUTS    := flow/config.mk flow/eco.tcl flow/scan_hold.tcl constraints/func.sdc flow/repair_sdc.tcl
 FINAL         := $(FLOW_WORK)/results/asap7/ferrara_cce/eco
 
-.PHONY: cts route finish eco views check-views clock-report vt-share stack-check scan-sim signoff
+.PHONY: cts route finish eco views handoff check-views clock-report region-density-final vt-share stack-check scan-sim signoff
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts,place,4_cts.odb)
@@ -181,11 +185,44 @@ check-views: views
 	    done; \
 	done
 
+# The folder that chip integration receives, written again from the views
+# each time, with the pin table checked against the flow's
+HANDOFF := build/handoff
+
+handoff: views
+	rm -rf $(HANDOFF).new
+	mkdir -p $(HANDOFF).new/doc $(HANDOFF).new/model/tests
+	cp $(VIEWS)/ferrara_cce.lef $(VIEWS)/ferrara_cce.gds $(VIEWS)/ferrara_cce.v \
+	   $(VIEWS)/ferrara_cce.sdc $(VIEWS)/ferrara_cce_shift.sdc $(HANDOFF).new/
+	for corner in SS TT FF; do \
+	    for view in "" _early _shift _shift_early; do \
+	        cp $(VIEWS)/ferrara_cce_$$corner$$view.lib $(HANDOFF).new/ || exit 1; \
+	    done; \
+	    cp $(VIEWS)/ferrara_cce_$$corner.spef $(HANDOFF).new/ || exit 1; \
+	done
+	python3 scripts/pin_table.py --lef $(VIEWS)/ferrara_cce.lef --pins flow/pins.csv \
+	    --out $(HANDOFF).new/ferrara_cce_pins.csv
+	cp doc/specification.rst doc/interface.rst doc/integration.rst $(HANDOFF).new/doc/
+	cp -r model/cce_model.py model/make_cases.py tb/ferrara_cce_tb.v tb/models tb/cells \
+	      $(HANDOFF).new/model/
+	cp -r tests/cases $(HANDOFF).new/model/tests/
+	{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	  echo "eco    $$(cat $(STAMPS)/eco.hash)"; \
+	  echo "views  $$(cat $(VIEWS)/views.hash)"; } > $(HANDOFF).new/BUILD
+	cd $(HANDOFF).new && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).new $(HANDOFF)
+	@echo "handoff: $(HANDOFF), $$(wc -l < $(HANDOFF)/SHA256SUMS) files"
+
 clock-report: views
 	for corner in SS TT FF; do \
 	    CORNER=$$corner ODB=$(FINAL)/6_final.odb SPEF=$(VIEWS)/ferrara_cce_$$corner.spef \
 	        openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
+
+region-density-final: eco
+	ODB=$(FINAL)/6_final.odb REPORT=$(FLOW_WORK)/region_density_final.txt \
+	    openroad -no_init -exit scripts/region_density.tcl
 
 vt-share: eco
 	ODB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl
@@ -204,7 +241,8 @@ SIGNOFF_ARGS ?=
 
 signoff: eco views
 	signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
-	$(MAKE) -j 6 check-views clock-report vt-share stack-check scan-sim xcheck
+	$(MAKE) -j 6 check-views clock-report vt-share stack-check scan-sim xcheck \
+	    region-density region-density-final
 	exit $$(cat build/signoff.status)
 
 clean-flow:
