@@ -97,7 +97,7 @@ says which run showed it.
      - Lanes packed under the macro row's west part at up to 84% density, with the region under the notch about 21% full.
      - Lanes run the full width of the south band. The loops sit in the east region beside C.
      - density map and congestion at placement
-     - open: the guides hold weakly, and the area under the notch is lightly used in the routed blocks of runs 11 to 16 (pictures of runs 11, 13, 14, 15 and 16); global routing has no overflow (18.8% of resources used)
+     - closed on run 18, with the specification's floorplan rewritten to the placement as built: after placement in runs 16 and 17 the area under the notch holds 34.0% cell density against 46.4% over all rows, and only the update register keeps to its guide (85.4% of its area). A trial at a density of 0.54 with the update register guided to the east pins (run 18) raised the area under the notch to 44.1%, but the clock insertion at SS on the tree's estimates from 362.6 to 372.5 ps (run 16 routed: 348.6 ps against 350), the global route wire length by 4.4% and the hold endpoints to repair from 671 to 2,100, so it was not routed
    * - R13
      - minor
      - The floorplan fits only 512 flows.

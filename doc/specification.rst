@@ -426,16 +426,72 @@ are placed.
 9.3 Regions
 -----------
 
-Logic is guided to regions, not fenced:
+Logic is guided to regions at the start of global placement, not fenced. The
+guides are given in the table below. The rest of the core, with the top
+10 um of the band, the macro channels and the area east of macro C below the
+notch, has no guide and takes the slot context, the bank multiplexers and
+the clock tree.
 
-* a west strip beside the macro row for the register file, the core copy of
-  the configuration and the synchronizers;
-* a south band under the macro row, the full width of the block, for the ACK
-  register and issue at its west end and the five lanes, stacked and running
-  west to east;
-* an east region above the band, under the notch and beside macro C, for the
-  maximum, EWMA, window, histories and the write register of macro C, with the
-  update register at the east pins.
+.. table:: Placement guides
+
+   ================  ============================================  ==============================
+   Guide             Area                                          Units
+   ================  ============================================  ==============================
+   west strip        west of the macro row, from its lower edge    register file, core copy of
+                     to the north edge                             the configuration,
+                                                                   synchronizers
+   issue corner      the south band west of x = 24 um              ACK register, issue
+   lanes             the south band less its top 10 um, in five    the five lanes, one strip each
+                     strips stacked from the south edge
+   east region       east of macro C, from the macro row's lower   maximum, EWMA, window and the
+                     edge, under the notch and beside macro C      update register
+   ================  ============================================  ==============================
+
+The guides set where each unit starts, and the timing-driven placement then
+moves most of the logic away from its guide. The first table below gives the
+cell density of each region after placement in runs 16 and 17, and the second
+the share of each unit's cell area that lies in its own guide
+(``make region-density``).
+
+.. table:: Cell density by region after placement, runs 16 and 17
+
+   =============================  ===============
+   Region                         Cell density
+   =============================  ===============
+   west strip                     32.4%
+   macro channels                 51.0%
+   beside macro C                 58.5%
+   under the notch                34.0%
+   issue corner                   50.2%
+   lane strips 0 to 4             41.3% to 48.5%
+   top of the band                49.2%
+   all rows                       46.4%
+   =============================  ===============
+
+.. table:: Share of each unit in its own guide, runs 16 and 17
+
+   ================================  ==============
+   Units                             In own guide
+   ================================  ==============
+   register file, configuration      8.3%
+   ACK register, issue               15.3%
+   lanes                             14.3% to 37.8%
+   maximum, EWMA, window             25.2%
+   update register                   85.4%
+   ================================  ==============
+
+Only the update register holds to its guide, at the east pins. The ACK
+register and issue lie mostly beside macro C (80% of their area), next to
+the context memory, and the lanes mix across the height of the band. The
+area under the notch is lightly used, and the last 50 um or so of the band's
+east end holds almost no cells.
+
+The L is not filled further because the clock tree must then reach further
+east. A placement at a density of 0.54, matched to the utilization, with the
+update register guided to the east pins (run 18) raised the density under
+the notch to 44%, but the clock insertion by 9.9 ps on the tree's estimates,
+which would exceed the 350 ps limit of section 10. It also took 4.4% more
+wire and three times the hold repairs. The placement density stays at 0.62.
 
 9.4 Pins
 --------
