@@ -46,8 +46,9 @@ The same estimate gives 362.6 ps for the tree of run 16, which measured
    update register in its region         85.4%         76.6%
    clk insertion, SS, estimate           362.6 ps      372.5 ps
    clk skew, SS, estimate                68.2 ps       46.8 ps
-   SRAM clock pins, tree stage           312.6 to      341.3 to
-                                         324.4 ps      359.7 ps
+   registers, tree stage's estimate      328.5 ps      346.2 ps
+   SRAM clock pins, tree stage's         312.6 to      341.3 to
+   estimate                              329.4 ps      359.7 ps
    setup after the tree                  +0.51 ps      +2.45 ps
    hold after the tree                   +4.31 ps      -20.19 ps
    global route wire length              796,691 um    831,671 um
@@ -57,6 +58,8 @@ The same estimate gives 362.6 ps for the tree of run 16, which measured
    setup at global route, after repair   +0.62 ps      +0.18 ps
    hold endpoints to repair at global    671           2,100
    route
+   hold repair at global route: time,    411 s, +0.2%  1,590 s, +1.0%
+   area added
    ====================================  ============  ============
 
 The trial fills the L better: the area under the notch rises from 34% to
@@ -64,8 +67,10 @@ The trial fills the L better: the area under the notch rises from 34% to
 below). The tree, however, reaches further east, and its latest register
 arrival on estimates rises by 9.9 ps. Run 16's routed tree met the 350 ps
 limit by only 1.4 ps, so the trial's tree would miss it by about 8 ps. It
-also costs 4.4% more wire and three times the hold endpoints to repair. The
-trial was not routed, and the flow keeps a density of 0.62 with the east
+also costs 4.4% more wire and three times the hold endpoints to repair, and
+the hold repair at global route took four times as long, added five times
+the area and still warned that some endpoints stayed inside the 15 ps margin
+(RSZ-0064). The trial was not routed, and the flow keeps a density of 0.62 with the east
 guide as it is.
 
 Density maps
@@ -97,7 +102,11 @@ Outcome
 
 R12 is settled on this run: the specification's floorplan section now
 describes the placement as built, with its region densities, and the
-reason the L is not filled. A tree rooted further east, or a shorter trunk,
-would be needed before a denser east end could be kept. Not run: routing,
+reason the L is not filled. The clock report's breakdown of run 16's tree
+shows where a denser east end could find its insertion: the trunk's three
+repeaters over 134 um take 96 ps at SS, and leaving out the middle one reads
+about 10 ps less on placement estimates, with no change of skew or hold.
+That change needs a new tree stage and a clean run, so it was not made in
+run 17. Not run: routing,
 extraction and sign-off of the trial, and any other density between 0.54
 and 0.62.

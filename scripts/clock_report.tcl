@@ -2,7 +2,8 @@
 # clock_report.tcl           Clock insertion delay and skew, one corner
 # ============================================================================
 # Usage: CORNER=SS|TT|FF [ODB=...] [SPEF=...] [SDC=...] [INSERTION_LIMIT_PS=350]
-#        [SKEW_LIMIT_PS=80] openroad -no_init -exit scripts/clock_report.tcl
+#        [SKEW_LIMIT_PS=80] [TRACE_CLOCK=clk]
+#        openroad -no_init -exit scripts/clock_report.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -136,6 +137,7 @@ foreach name $clocks {
   set count($name)  0
   set macro_count($name) 0
   set late($name)   {}
+  set late_sinks($name) {}
   set mean($name)   {}
   set macro_mean($name) {}
 }
@@ -157,6 +159,7 @@ dict for {pin kind} $sinks {
     set mean_latency [expr {($early_arrival + $late_arrival) / 2.0 - $edge}]
     incr count($clock_name)
     lappend late($clock_name) $late_latency
+    lappend late_sinks($clock_name) [list $late_latency $pin $kind]
     lappend mean($clock_name) [list $mean_latency $name]
     if {$kind eq "macro"} {
       incr macro_count($clock_name)
@@ -199,6 +202,212 @@ foreach name $clocks {
   set summary($name) [format "insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" \
     $insertion $insertion_limit $skew $skew_limit]
 }
+
+# ----------------------------------------------------------------------------
+# Insertion path, stage by stage
+# ----------------------------------------------------------------------------
+
+# Latest rising path to a sink as {pin arrival}, port first, arrivals counted
+# from the port. Each point must see its own latest arrival along this same
+# path, or its increment would belong to another branch.
+proc clock_path {sink clock_name} {
+  set sink_name [get_full_name $sink]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sink vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    fail "no late clock path to $sink_name"
+  }
+  set pins [lreverse [$path pins]]
+  set port [lindex $pins 0]
+  if {![$port is_top_level_port] || $port ni [get_property [get_clocks $clock_name] sources]} {
+    fail "the path to $sink_name starts at [get_full_name $port], not at the $clock_name port"
+  }
+  if {[llength $pins] % 2 != 0} {
+    fail "the path to $sink_name does not split into stages"
+  }
+
+  # Points from the sink back to the port
+  set rise_fall rise
+  set points {}
+  for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    set point [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rise_fall max]
+    if {$point eq "NULL" || [$point pins] ne [lreverse [lrange $pins 0 $index]]} {
+      fail "the latest arrival at [get_full_name $pin] is not on the path to $sink_name"
+    }
+    set points [linsert $points 0 [list $pin [sta::time_sta_ui [$point arrival]]]]
+    if {$index == 0 || $index % 2 != 0} {
+      continue
+    }
+
+    # Through the cell to its input, which may invert
+    set input [lindex $pins [expr {$index - 1}]]
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name [get_cells -of_objects $input]] ne [get_full_name $cell]} {
+      fail "the path to $sink_name leaves [get_full_name $cell] by another cell"
+    }
+    set senses [lsort -unique [lmap edge [get_timing_edges -from $input -to $pin] {
+      get_property $edge sense
+    }]]
+    switch $senses {
+      positive_unate {}
+      negative_unate {set rise_fall [expr {$rise_fall eq "rise" ? "fall" : "rise"}]}
+      default        {fail "[get_full_name $cell] is not unate on the path to $sink_name"}
+    }
+  }
+
+  set start [lindex $points 0 1]
+  return [lmap point $points {list [lindex $point 0] [expr {[lindex $point 1] - $start}]}]
+}
+
+# Stage kind from the instance names given by the tree builder and flow/cts.tcl
+proc stage_kind {name cell} {
+  switch -regexp -matchvar match -- $name {
+    {^clk_trunk_buffer_}     {return trunk}
+    {^clkbuf_leaf_}          {return leaf}
+    {^clkbuf_regs_}          {return "register split"}
+    {^clkbuf_0_}             {return root}
+    {^clkbuf_([0-9]+)_}      {return "level [lindex $match 1]"}
+    {^delaybuf_}             {return delay}
+    {^clk_balance_buffer}    {return balance}
+    {^clk_sram_buffer_}      {return "sram buffer"}
+    {(^|/)clk_pad_buffer}    {return "gate pad"}
+  }
+  if {[string match ICG* $cell]} {
+    return "clock gate"
+  }
+  return buffer
+}
+
+proc stage_segment {kind} {
+  switch -glob -- $kind {
+    port - "input buffer" - trunk                        {return "pin to root"}
+    root - level* - "register split" - delay - balance   {return tree}
+    leaf                                                 {return leaf}
+    "gate pad" - "clock gate" - "sram buffer"            {return "clock gate"}
+    sink                                                 {return "sink wire"}
+    default                                              {return other}
+  }
+}
+
+# Stages as {segment kind cell instance wire cell_delay arrival pin}
+proc path_stages {points} {
+  set port [lindex $points 0 0]
+  set stages [list [list "pin to root" port - [get_full_name $port] "" "" 0.0 $port]]
+  set previous 0.0
+  foreach {input output} [lrange $points 1 end-1] {
+    lassign $input input_pin input_arrival
+    lassign $output output_pin output_arrival
+    set inst [get_cells -of_objects $output_pin]
+    set cell [get_property $inst ref_name]
+    set name [get_full_name $inst]
+    set kind [stage_kind $name $cell]
+    if {$kind eq "buffer" && [llength $stages] == 1} {
+      set kind "input buffer"
+    }
+    lappend stages [list [stage_segment $kind] $kind $cell $name \
+      [expr {$input_arrival - $previous}] [expr {$output_arrival - $input_arrival}] \
+      $output_arrival $output_pin]
+    set previous $output_arrival
+  }
+  lassign [lindex $points end] sink arrival
+  lappend stages [list "sink wire" sink [get_property [get_cells -of_objects $sink] ref_name] \
+    [get_full_name $sink] [expr {$arrival - $previous}] "" $arrival $sink]
+  return $stages
+}
+
+proc delay_text {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %.1f $value]
+}
+
+# One path as a table; its total must match the sink's late latency to 0.1 ps
+proc report_path_stages {title sink clock_name expected near_counts} {
+  set stages [path_stages [clock_path $sink $clock_name]]
+  puts ""
+  puts $title
+  puts [format "%-11s %-14s %-22s %-50s %6s %6s %6s %7s %4s" \
+    segment stage cell instance wire cell incr arrival near]
+  set totals {}
+  foreach stage $stages {
+    lassign $stage segment kind cell name wire delay arrival pin
+    set increment [expr {($wire eq "" ? 0.0 : $wire) + ($delay eq "" ? 0.0 : $delay)}]
+    if {![dict exists $totals $segment]} {
+      dict set totals $segment 0.0
+    }
+    dict set totals $segment [expr {[dict get $totals $segment] + $increment}]
+    set near [expr {[dict exists $near_counts $pin] ? [dict get $near_counts $pin] : 0}]
+    puts [format "%-11s %-14s %-22s %-50s %6s %6s %6.1f %7.1f %4d" $segment $kind $cell $name \
+      [delay_text $wire] [delay_text $delay] $increment $arrival $near]
+  }
+  set total 0.0
+  foreach value [dict values $totals] {
+    set total [expr {$total + $value}]
+  }
+  set terms [lmap {segment value} $totals {format "%s %.1f" $segment $value}]
+  puts [format "%s = %.1f ps, late latency %.1f ps" [join $terms " + "] $total $expected]
+  if {abs($total - $expected) > 0.1} {
+    fail [format "breakdown to %s totals %.1f ps against %.1f ps" \
+      [get_full_name $sink] $total $expected]
+  }
+}
+
+set traced_clock [setting TRACE_CLOCK clk]
+if {$traced_clock ni $clocks} {
+  fail "traced clock $traced_clock is not among $clocks"
+}
+
+# Latest sink and earliest register
+set by_late [lsort -real -index 0 $late_sinks($traced_clock)]
+lassign [lindex $by_late end] latest_latency latest_sink latest_kind
+set registers [lsearch -all -inline -exact -index 2 $by_late register]
+if {[llength $registers] == 0} {
+  fail "clock $traced_clock reaches no register"
+}
+lassign [lindex $registers 0] earliest_latency earliest_sink
+
+# Sinks near the latest arrival, counted at every pin of their paths
+set near_window 5.0
+set near_sinks 0
+set near_counts {}
+set near_drivers {}
+foreach entry $by_late {
+  lassign $entry latency pin
+  if {$latency < $latest_latency - $near_window} {
+    continue
+  }
+  incr near_sinks
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    fail "no late clock path to [get_full_name $pin]"
+  }
+  set pins [$path pins]
+  foreach point $pins {
+    dict incr near_counts $point
+  }
+  set driver [get_cells -of_objects [lindex $pins 1]]
+  dict set near_drivers [get_full_name $driver] \
+    [stage_kind [get_full_name $driver] [get_property $driver ref_name]]
+}
+
+# Breakdowns
+report_path_stages [format "Latest %s insertion path at %s (ps, late): %s, %s" \
+  $traced_clock $corner [get_full_name $latest_sink] $latest_kind] \
+  $latest_sink $traced_clock $latest_latency $near_counts
+report_path_stages [format "Earliest %s register path at %s (ps, late): %s" \
+  $traced_clock $corner [get_full_name $earliest_sink]] \
+  $earliest_sink $traced_clock $earliest_latency $near_counts
+
+# Drivers of the near sinks
+set driver_kinds {}
+foreach kind [dict values $near_drivers] {
+  dict incr driver_kinds $kind
+}
+puts ""
+puts [format "%d of %d %s sinks within %.0f ps of the latest arrival, last drivers %s;\
+ near counts them at each stage" $near_sinks [llength $by_late] $traced_clock $near_window \
+  [join [lmap {kind number} $driver_kinds {format "%s %d" $kind $number}] ", "]]
 
 puts ""
 foreach name $clocks {
