@@ -103,9 +103,10 @@ Outcome
 R12 is settled on this run: the specification's floorplan section now
 describes the placement as built, with its region densities, and the
 reason the L is not filled. The clock report's breakdown of run 16's tree
-shows where a denser east end could find its insertion: the trunk's three
-repeaters over 134 um take 96 ps at SS, and leaving out the middle one reads
-about 10 ps less on placement estimates, with no change of skew or hold.
+shows where a denser east end could find its insertion: the stretch from
+the pin to the tree root, with the trunk's three repeaters over 134 um, takes
+96 ps at SS, and leaving out the middle repeater reads about 10 ps less on
+placement estimates, with skew unchanged and FF hold 0.1 ps lower.
 That change needs a new tree stage and a clean run, so it was not made in
 run 17. Not run: routing,
 extraction and sign-off of the trial, and any other density between 0.54
