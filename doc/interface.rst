@@ -19,7 +19,7 @@ the table below.
    Port             Dir  Width  Edge  Meaning
    ===============  ===  =====  ====  ==============================================
    clk              in   1      west  core clock, 900 MHz
-   rst_n            in   1      west  core reset, active low, asynchronous assertion
+   rst_n            in   1      west  core reset, active low, synchronized inside
    ack_valid        in   1      west  ACK offered
    ack_ready        out  1      west  ACK taken at this edge if valid
    ack_flow         in   10     west  flow index
@@ -28,7 +28,7 @@ the table below.
    ack_hops         in   3      west  hop count, 0 to 5
    ack_hop          in   320    west  five hop records
    apb_pclk         in   1      west  APB clock, 200 MHz
-   apb_presetn      in   1      west  APB reset, active low, asynchronous assertion
+   apb_presetn      in   1      west  APB reset, active low, synchronized inside
    apb_psel         in   1      west  APB select
    apb_penable      in   1      west  APB enable
    apb_pwrite       in   1      west  APB write
