@@ -13,8 +13,10 @@ macros. The core clock ``clk`` runs at 900 MHz (1.111 ns) and the APB clock
 ``apb_pclk`` (``pclk`` in the constraints) at 200 MHz, asynchronous to
 ``clk``. The NIC holds four copies of the block in one column.
 
-The figures below are those of run 16, the signed-off block, and each names
-its run. They will be replaced by the figures of the release run.
+The figures below are those of run 17, which rebuilt the block from an
+empty build folder and signed off release 1.0, and each names its run. Its
+final DEF, LEF, netlist and Liberty models are the same files, byte for
+byte, as those of run 16.
 
 1. Placement on the Chip
 ========================
@@ -60,7 +62,7 @@ Specification, section 9.1). Two copies therefore face each other with VSS
 rails 1.08 um apart and share none.
 
 The nearest shape of each kind to the north and south edges is listed below
-(routed block of run 16).
+(routed block of run 17).
 
 .. table:: Clearance at the north and south edges
 
@@ -75,7 +77,7 @@ The nearest shape of each kind to the north and south edges is listed below
    ==========================  ============  ============
 
 The seam of two copies stacked in this way was checked with ``make
-stack-check`` on the GDS of run 16. In a 6 um window over the seam, the kit's
+stack-check`` on the GDS of run 17. In a 6 um window over the seam, the kit's
 DRC deck found 64,805 markers in the pair and none that a copy alone does not
 have. No shape of one copy touches a connected shape of the other, and no
 net joins the copies or VDD to VSS. The nearest shapes of the two copies are 0.981 um
@@ -150,7 +152,7 @@ The corners are listed below.
    FF      0.77 V     0 C
    ======  =========  ===========
 
-The netlist is written without filler, decap and tap cells. In run 16 it
+The netlist is written without filler, decap and tap cells. In run 17 it
 holds 13,971 scan flip-flops, one lockup latch, 1,195 clock gates and the six
 SRAM macros. The GDS holds the routed block, but its ``fakeram_256x128`` cell
 is empty, because the kit gives the macro as an abstract only.
@@ -268,7 +270,7 @@ builds them.
 
 The pair gap is the space between the VDD and the VSS strap of a pair. The
 M8 straps run west to east inside the block and lie under the LEF's M8
-obstruction. In run 16 they are centred at y = 4.54 + 21.6k um (VSS) and
+obstruction. In run 17 they are centred at y = 4.54 + 21.6k um (VSS) and
 6.54 + 21.6k um (VDD), k = 0 to 7. The five pairs up to y = 92.94 um run from
 x = 2.808 um (VSS) or 3.480 um (VDD) to 316.552 or 317.224 um, and the three
 pairs above end at x = 200.28 or 202.28 um, west of the notch.
@@ -280,7 +282,7 @@ VDD and VSS are 15 M9 straps each, running south to north, 1.6 um wide and
 21.6 um apart, in pairs with VSS to the west and 0.4 um between the two.
 Every strap starts at y = 0.531 um. The ten pairs west of the notch end at
 y = 158.769 um, and the five pairs under the notch end at y = 94.580 um. The
-straps of the LEF of run 16 are listed below (x in um).
+straps of the LEF of run 17 are listed below (x in um).
 
 .. table:: M9 supply straps
 
@@ -329,13 +331,13 @@ delay from the pin is limited to 350 ps and the skew over all sinks, SRAM
 clock pins included, to 80 ps, at every corner and for both clocks
 (Ferrara-CCE Specification, section 10).
 
-The figures below were given by ``make clock-report`` in run 16, on the
+The figures below were given by ``make clock-report`` in run 17, on the
 parasitics of the views. Insertion is the latest late arrival at a sink,
 with the 5% derate and the input driver of the constraints. Skew is the
 spread of the sinks' mean arrivals. ``clk`` has 12,978 sinks, six of them
 SRAM clock pins, and ``apb_pclk`` has 1,000.
 
-.. table:: Clock insertion and skew, run 16 (ps)
+.. table:: Clock insertion and skew, run 17 (ps)
 
    ======  =============  ========  ==============  =========
    Corner  clk insertion  clk skew  pclk insertion  pclk skew
@@ -346,7 +348,7 @@ SRAM clock pins, and ``apb_pclk`` has 1,000.
    ======  =============  ========  ==============  =========
 
 The insertion of ``clk`` at SS meets its limit by 1.4 ps. The sign-off of
-run 16 gives 18.0 ps of skew among the port registers of ``clk`` at SS
+run 17 gives 18.0 ps of skew among the port registers of ``clk`` at SS
 (limit 55.6 ps).
 
 5.2 Insertion in the models
@@ -358,7 +360,7 @@ chip's timing tool sees the latency of the block's tree. The models are
 written without source latency and without the input driver of the
 constraints, and the chip's tool adds the delay of its own driver and net.
 At SS the rising-edge arcs of ``clk`` are 251.8 ps (min) and 312.4 ps (max)
-in run 16, and ``make check-views`` found them equal to the routed block.
+in run 17, and ``make check-views`` found them equal to the routed block.
 
 5.3 Matching copies
 -------------------
@@ -409,7 +411,7 @@ below (Ferrara-CCE Interface Specification, section 6).
 
 The first load after a core reset is acknowledged by the APB side, so
 ``ack_ready`` first rises only once ``apb_pclk`` runs and ``apb_presetn`` has
-been released. In the four-state reset run (``make xcheck``) of run 16, on the
+been released. In the four-state reset run (``make xcheck``) of run 17, on the
 RTL with ``clk`` at 1.111 ns and ``apb_pclk`` at 5 ns, ``ack_ready`` rose
 536 ``clk`` cycles after both resets were released, ``apb_presetn`` 11 ns
 after ``rst_n``. The effects of a reset on a COMMIT or FLOW_CLEAR in progress
@@ -446,7 +448,7 @@ model holds the early delays, output slews and pin capacitances, and is
 otherwise the same as the late model. The largest shift of a table from the
 late model to the early one is given below.
 
-.. table:: Largest late-to-early shift, run 16
+.. table:: Largest late-to-early shift, run 17
 
    ======  ==========
    Corner  Shift
@@ -485,10 +487,10 @@ it.
 ``make check-views`` times the routed block and each model in a harness of
 its own with the same port constraints, the early model read as the minimum
 library, and compares every port's worst setup and hold slack and each
-clock's insertion delay. The limit is 10 ps. The results of run 16 are
+clock's insertion delay. The limit is 10 ps. The results of run 17 are
 given below.
 
-.. table:: Models against the routed block, run 16
+.. table:: Models against the routed block, run 17
 
    ======  ===================  ===================  ==================
    Corner  Figures, func        Figures, shift       Largest difference
@@ -508,13 +510,13 @@ are therefore estimates at SS and FF.
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per rail, measured from its M9 pins with each SRAM macro counted as active at
 3 mW. The chip's drop from its bumps to those pins adds to it and must be
-budgeted at the chip level. The sign-off analysis of run 16 is static, at
+budgeted at the chip level. The sign-off analysis of run 17 is static, at
 0.70 V, and holds each net at its supply over all 15 of its M9 pin shapes, so
 its figure holds only with every strap connected.
 
-The power and IR-drop figures of run 16 are listed below.
+The power and IR-drop figures of run 17 are listed below.
 
-.. table:: Power and IR drop, run 16
+.. table:: Power and IR drop, run 17
 
    =================================  ===============================  =========
    Figure                             Value                            Limit
@@ -527,7 +529,7 @@ The power and IR-drop figures of run 16 are listed below.
 The workload is the testbench's ``workload`` run, 640 ACKs at full rate over
 96 flows. The six SRAM macros are counted at 3 mW each, and the activity
 comes from a simulation without cell delays, so glitch power is not
-included. The recorded sign-off figures of run 16 give the total alone
+included. The recorded sign-off figures of run 17 give the total alone
 (55.96 mW), with no breakdown by unit, clock or kind of power.
 
 9. Scan
@@ -536,9 +538,9 @@ included. The recorded sign-off figures of run 16 give the total alone
 Every flip-flop of both domains is a scan flip-flop (SDFH), stitched by
 location into eight chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched one clock domain after the other,
-so only one chain changes clock. The chains of run 16 are listed below.
+so only one chain changes clock. The chains of run 17 are listed below.
 
-.. table:: Scan chains, run 16
+.. table:: Scan chains, run 17
 
    =====  ======  ==========================================
    Chain  Stages  Clock
@@ -568,7 +570,7 @@ same waveform and time the lockup latch and the scan ports against both, so
 the block's shift timing assumes their edges are aligned at its pins. Every
 port is budgeted at 4.0 ns of input and output delay in this mode, 40% of the
 10 ns tester period. ``scan_en`` is also the test enable of every clock gate,
-and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 16 the
+and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 17 the
 scan shift simulation (``make scan-sim``) shifted a pattern through all
 eight chains of the final netlist, 13,971 stages in 3,510 cycles at 10 ns,
 and it passes. No test patterns come with the hand-off, and no fault coverage
@@ -628,11 +630,11 @@ bench in place of the RTL, together with three kinds of model:
   repository's ``scripts/scan_shift_sim.py`` builds them with Yosys from the
   kit's TT Liberty for its own runs.
 
-The sign-off of run 16 ran the eleven runs on the synthesized and the final
+The sign-off of run 17 ran the eleven runs on the synthesized and the final
 netlists, and all 22 pass. These runs check the netlist's function and not
 its timing, because the bench has no SDF annotation. ``scripts/xcheck_reset.py
 --netlist <file>`` runs the four-state reset check on a netlist in place of
-the RTL. In run 16 it ran on the RTL.
+the RTL. In run 17 it ran on the RTL.
 
 11. Not Checked
 ===============
@@ -646,17 +648,17 @@ given.
    Item                          Extent and reason
    ============================  ==============================================================
    LVS of two stacked copies     not run, because the kit has no LVS deck. The seam check of
-                                 run 16 covers DRC, contacts, supply shorts and spacing at the
+                                 run 17 covers DRC, contacts, supply shorts and spacing at the
                                  seam (section 1.2).
    LVS of the block              no device was extracted, because the kit has no LVS deck. The
-                                 sign-off of run 16 traced the GDS's metal and vias to the
+                                 sign-off of run 17 traced the GDS's metal and vias to the
                                  cells' pins.
    antennas                      not judged, because the ASAP7 kit has no antenna rules
    SRAM macros                   no layout in the GDS, so DRC, LVS and the seam check do not
                                  see inside them. Their outlines were measured at the seam
-                                 instead, 1.057 um apart (run 16). Their timing view is
+                                 instead, 1.057 um apart (run 17). Their timing view is
                                  typical only (section 7.3).
-   DRC of the block              the sign-off of run 16 ran the kit's deck on 103 of the die's
+   DRC of the block              the sign-off of run 17 ran the kit's deck on 103 of the die's
                                  512 windows, and does not judge the 19 rules that stock
                                  blocks break too (59,314 markers)
    other neighbours              the seam check covers the north and south edges of two copies
@@ -667,12 +669,9 @@ given.
    equivalence in scan           the final netlist was compared with the RTL with ``scan_en``
                                  and ``scan_mode`` at 0 only, and ``scan_out`` was not
                                  compared. Two of 42,875 compare points rest on 20,000 random
-                                 cycles (run 16).
+                                 cycles (run 17).
    glitch power                  not included in the power figure (section 8)
    test gaps                     the wrap of DROP_COUNT, FLOWS other than 512 and the scan
                                  outputs in functional use are not tested (Ferrara-CCE
                                  Verification, section 3)
-   rebuild of the block          run 16 repeated the ECO and later stages on the earlier
-                                 stages of run 15. A full rebuild from an empty build folder
-                                 at the present commit has not been run.
    ============================  ==============================================================

@@ -35,9 +35,16 @@ figure that the run's stage does not give.
    15   7c22993     final    +16.98       0          +1.97      0         --        54%   110,807     015_rebuild.rst
    15a  7c22993     eco      +13.89       0          +12.55     0         0         54%   110,807     015_rebuild.rst
    16a  bd181d6     eco      +11.39       0          +12.43     0         0         54%   110,807     016_eco_cells.rst
+   17   7513dba     final    +16.98       0          +1.97      0         --        54%   110,807     017_clean_signoff.rst
+   17a  7513dba     eco      +11.39       0          +12.43     0         0         54%   110,807     017_clean_signoff.rst
+   18   7513dba*    grt      +0.18        --         +11.2      0         --        --    --          018_notch_fill_trial.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
-Run 16 starts from run 15's routed block, so it has an ECO row only.
+Run 16 starts from run 15's routed block, so it has an ECO row only. Run 17
+rebuilt every stage from an empty build folder. Run 18 is a placement trial
+on 7513dba with two changes (density 0.54, update register guided to the
+east pins), taken through global route only; its hold repair there left
+endpoints inside the 15 ps margin (RSZ-0064).
 Overflow at placement is the global placer's routing estimate; from run 7 on
 it is the global router's. Cells are standard cells without fill, taps or
 macros, at synthesis from run 11 on. DRC counts the sign-off's judged markers
