@@ -133,4 +133,4 @@ says which run showed it.
      - Stacked copies with an odd row count put VDD of one copy on VSS of the next.
      - An even row count. Rows and grid start two rows inside the north and south edges, so no shape of one copy reaches the next.
      - floorplan check, and DRC and LVS of two stacked copies
-     - open: the floorplan check passes. The stacked-copy check passes on the routed and repaired blocks of run 13 (0 new markers, nearest shapes 0.981 um apart on M2, with the grid's rails on M1 and M2), run 14 (0 new markers of 64,809, nearest shapes 0.972 um apart on M4) and run 16 (0 new markers of 64,805, nearest shapes 0.981 um apart on M2). On the routed block of run 11a it stands one copy unmirrored on another, north edge on south edge as the Ferrara-CCE Integration Notes place them (section 1), and checks 3 um either side of the seam. Each of the 65,036 markers of the kit's DRC deck in the pair is also found in one copy alone. No shape of one copy touches a connected shape of the other, and no net joins VDD to VSS or one copy to the other. The nearest shapes of the two copies are 0.945 um apart (M2), and every layer clears its widest spacing rule of the deck. The SRAM macros have no layout in the GDS, so their outlines were measured instead, at 1.057 um. LVS of the pair was not run, since the kit has no LVS deck
+     - open: the floorplan check passes. The stacked-copy check passes on the routed and repaired blocks of run 13 (0 new markers, nearest shapes 0.981 um apart on M2, with the grid's rails on M1 and M2), run 14 (0 new markers of 64,809, nearest shapes 0.972 um apart on M4) and runs 16 and 17 (0 new markers of 64,805, nearest shapes 0.981 um apart on M2). On the routed block of run 11a it stands one copy unmirrored on another, north edge on south edge as the Ferrara-CCE Integration Notes place them (section 1), and checks 3 um either side of the seam. Each of the 65,036 markers of the kit's DRC deck in the pair is also found in one copy alone. No shape of one copy touches a connected shape of the other, and no net joins VDD to VSS or one copy to the other. The nearest shapes of the two copies are 0.945 um apart (M2), and every layer clears its widest spacing rule of the deck. The SRAM macros have no layout in the GDS, so their outlines were measured instead, at 1.057 um. LVS of the pair was not run, since the kit has no LVS deck
