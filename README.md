@@ -74,7 +74,7 @@ were run afterwards on its final block, at commit 6980bd1.
 | Outline, fixed at RTL freeze | die area 50,745 to 50,760 um2 | 50,753 um2 (318.60 x 159.30 um) | sign-off goals, run 17, 7513dba |
 | Clock insertion path, stages at SS | record | pin to root 96.0 ps, tree 143.4, leaf 57.9, clock gate 48.1, sink wire 3.3 | `make clock-report` at 6980bd1 on run 17's block |
 | Cell density by floorplan region | record | 46.4% over all rows after placement, 34.0% under the notch; 51.1% and 39.2% on the final block | `make region-density` at 6980bd1 on run 17's databases |
-| Continuous integration time | 20 minutes | 13.6 minutes with 8 threads (55c0223), 18.1 with 4 beside a layout run (ef355cb) | CI |
+| Continuous integration time | 20 minutes | 18.9 minutes with 8 threads in a fresh clone with an empty HOME (d9c5529); 18.2 with 4 beside a layout run (6980bd1) | CI |
 
 What is open, and why:
 
