@@ -517,9 +517,10 @@ the corner spacing of signal V1 cuts.
 10. Clocking
 ============
 
-The clock enters at the west ``clk`` pin and runs east on a trunk of three
-BUFx16f repeaters on M6 and M7, with a double-spacing rule, just under the
-macro row, to the centre of the sinks, where the tree is rooted. Each clock
+The clock enters at the west ``clk`` pin and runs east on a trunk of two
+BUFx16f repeaters, one at the pin and one midway, on M6 and M7, with a
+double-spacing rule, just under the macro row, to the centre of the sinks,
+where the tree is rooted. Each clock
 gate is split by location into copies that drive at most 20 registers within
 30 um, so the tree stops at the gates. The copies are legalised before the
 tree is built, so that no two share a location. Each of the six macro clock

@@ -261,15 +261,17 @@ set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set trunk_start [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
 
 # Trunk repeaters
-# One strong buffer at the pin, then one about every 100 um to the trunk end.
-# Each trunk net has a single load, so the tree builder passes it unchanged and
-# builds the tree from the last one.
+# One strong buffer at the pin, then one about every 100 um towards the trunk
+# end. None stands at the trunk end itself, where the tree builder puts its
+# root buffer: a repeater there, 1 um from the root, adds its delay and
+# nothing else. Each trunk net has a single load, so the tree builder passes
+# it unchanged and builds the tree from the last one.
 set trunk_cell     BUFx16f_ASAP7_75t_SL
 set trunk_spacing  100.0
 set trunk_segments [expr {max(1, int(ceil(($trunk_end - $trunk_start) / $trunk_spacing)))}]
 set net_name [$clock_net getName]
 set trunk_buffers {}
-for {set index 0} {$index <= $trunk_segments} {incr index} {
+for {set index 0} {$index < $trunk_segments} {incr index} {
   set x [expr {$trunk_start + $index * ($trunk_end - $trunk_start) / $trunk_segments}]
   set y [expr {$index == 0 ? [$pin_box yCenter] / double($dbu) : $trunk_y}]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -net $net_name \
@@ -297,7 +299,7 @@ foreach net_name $::clock_trunk_nets {
   assign_ndr -ndr CLOCK_TRUNK -net $net_name
 }
 puts [format "cts: trunk of %d buffers from x %.1f to %.1f um at y %.1f um" \
-  [expr {$trunk_segments + 1}] $trunk_start $trunk_end $trunk_y]
+  $trunk_segments $trunk_start $trunk_end $trunk_y]
 
 # Tree builder settings, SLVT buffers only
 # With LVT clock cells the insertion delay at SS was 436 ps against the

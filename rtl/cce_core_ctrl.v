@@ -305,18 +305,31 @@ module cce_core_ctrl (
 
     reg [31:0] drop_counter;
 
-    wire drop_sample = drop_request_synced & ~drop_ack;
+    // The register file holds its request at 0 while it sees core ready at
+    // 0, so a core reset brings both halves back to idle. Until the core has
+    // seen the request at 0 after its own reset, a request it still sees is
+    // one that the register file raised before the reset and may still
+    // close with a sample: the core neither acknowledges it nor reloads
+    // drop_count, which is therefore never changed while the register file
+    // holds the request and sees the acknowledgment.
+    reg drop_idle_seen;
+
+    wire drop_sample = drop_idle_seen & drop_request_synced & ~drop_ack;
 
     always @(posedge clk) begin
         if (core_rst) begin
-            drop_counter <= 32'd0;
-            drop_ack     <= 1'b0;
+            drop_counter   <= 32'd0;
+            drop_ack       <= 1'b0;
+            drop_idle_seen <= 1'b0;
         end
         else begin
             if (drop) begin
                 drop_counter <= drop_counter + 32'd1;
             end
-            drop_ack <= drop_request_synced;
+            if (~drop_request_synced) begin
+                drop_idle_seen <= 1'b1;
+            end
+            drop_ack <= drop_idle_seen & drop_request_synced;
         end
     end
 

@@ -384,8 +384,11 @@ module cce_regs #(
     // Drop count sampling
     // ------------------------------------------------------------------------
 
+    // Core ready at 0 means a core reset or the boot after it, in which the
+    // count is 0: the request and the sample are held at 0, and the
+    // handshake starts again from idle once the core is ready.
     always @(posedge apb_pclk) begin
-        if (handshake_reset) begin
+        if (handshake_reset | ~core_ready_synced) begin
             drop_request      <= 1'b0;
             drop_count_sample <= 32'd0;
         end
