@@ -71,7 +71,7 @@ says which run showed it.
    * - R8
      - minor
      - With U' below target and the stage at its limit, the stage went on counting and the step stayed multiplicative.
-     - The stage returns to 0 whenever the multiplicative step is taken.
+     - When ``after`` holds, the stage returns to 0 if the step was multiplicative.
      - bench run ``test=errors``
      - closed, passes
    * - R9

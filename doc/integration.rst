@@ -398,23 +398,20 @@ below (Ferrara-CCE Interface Specification, section 6).
                            after it rises                          until the configuration registers
                                                                    have left reset
    outputs in reset        ``ack_ready`` and ``upd_valid`` are 0   ``apb_pready`` and ``apb_pslverr``
-                           within 3 cycles. ``upd_flow`` and       are 0. An access is abandoned.
-                           ``upd_window`` are valid only while
-                           ``upd_valid`` is 1.
+                           from the third cycle after the first    are 0 from the fourth edge after
+                           edge that samples the pin low           the fall. An access is abandoned.
    state after reset       ACKs in flight are lost, every flow     APB registers at their reset values.
                            is unseen, DROP_COUNT is 0. The APB     The core keeps its configuration and
                            registers keep their values.            flow state, and ACK traffic goes on.
-   ready after release     sweep of 256 slots (512 cycles), load   ``apb_pready`` stays 0 for at least
-                           of the configuration, core ready, and   the first four rising edges of
+   ready after release     sweep of 256 slots (512 cycles), load   ``apb_pready`` is 0 until at least
+                           of the configuration, core ready, and   the fourth rising edge of
                            ``ack_ready`` 16 cycles later           ``apb_pclk`` after the pin rises
    ======================  ======================================  ======================================
 
 The first load after a core reset is acknowledged by the APB side, so
 ``ack_ready`` first rises only once ``apb_pclk`` runs and ``apb_presetn`` has
-been released. In the four-state reset run (``make xcheck``) of run 17, on the
-RTL with ``clk`` at 1.111 ns and ``apb_pclk`` at 5 ns, ``ack_ready`` rose
-536 ``clk`` cycles after both resets were released, ``apb_presetn`` 11 ns
-after ``rst_n``. The effects of a reset on a COMMIT or FLOW_CLEAR in progress
+been released. The number of cycles at the rated clocks is given in the
+Ferrara-CCE Interface Specification, section 6. The effects of a reset on a COMMIT or FLOW_CLEAR in progress
 are given in the Ferrara-CCE Interface Specification, section 6.
 
 The interface gives no minimum low time, but a low level that no rising edge

@@ -105,7 +105,7 @@ settled below.
    FLOW_CLEAR and an ACK of its flow taken before   that ACK is processed on the old state and sends
    the clear's slot                                 its update. The clear then takes effect.
    FLOW_CLEAR and ACKs of its flow taken after the  the first such ACK is the flow's first ACK
-   access ends
+   clear's slot
    COMMIT and ACKs taken before the core stops      processed with the old configuration
    accepting
    COMMIT and ACKs taken after ``ack_ready`` rises  processed with the new configuration
@@ -117,7 +117,9 @@ settled below.
 The core stops accepting ACKs within 8 ``clk`` cycles after it sees the commit
 request, which follows a COMMIT write by at most 3 ``pclk`` and 3 ``clk``
 cycles. Whether an ACK offered in that interval is taken before or after the
-load is free.
+load is free. At the rated clocks a commit holds ``ack_ready`` at 0 for at
+most 65 consecutive ``clk`` cycles, or 67 where a FLOW_CLEAR that waited for
+the commit takes the first slot after it.
 
 5. APB Interface
 ================
@@ -125,12 +127,11 @@ load is free.
 5.1 Transfers
 -------------
 
-The APB port follows APB (AMBA 3) with 32-bit words. Every transfer has at
-least two wait states, because the inputs are captured in registers and the
-response is driven by registers. Only the
-word address counts, so ``apb_paddr[1:0]`` is ignored. An error response
-(``apb_pslverr`` 1 with ``apb_pready``) writes nothing. Reads of write-only
-fields return 0.
+The APB port follows APB (AMBA 3) with 32-bit words. A transfer that does not
+wait has exactly two wait states, because the inputs are captured in registers
+and the response is driven by registers. Only the word address counts, so
+``apb_paddr[1:0]`` is ignored. An error response (``apb_pslverr`` 1 with
+``apb_pready``) writes nothing. Reads of write-only fields return 0.
 
 5.2 Register map
 ----------------
@@ -173,11 +174,14 @@ only when they are loaded. A load happens at the end of every core reset and
 on every COMMIT. Writing CTRL with bit 0 set starts a commit: the core stops
 accepting ACKs, lets its pipeline drain, loads all configuration registers at
 once and accepts ACKs again. STATUS bit 1 is 1 from the write until the load
-has completed. A COMMIT write completes at once, unless a commit is already
-pending, in which case it waits until that commit has completed. Configuration
-writes wait (``apb_pready`` low) only while a load is in progress.
+has completed, and falls once that has crossed into the APB domain. At the
+rated clocks a read that ends at one of the first four rising edges of
+``pclk`` after ``ack_ready`` rises again can still return it at 1. A COMMIT
+write does not wait, unless a commit is already pending, in which case it
+waits until that commit has completed. Configuration writes wait
+(``apb_pready`` low) only while a load is in progress.
 
-A COMMIT written while core ready is 0 completes at once and starts nothing,
+A COMMIT written while core ready is 0 does not wait and starts nothing,
 because the load at the end of the core reset will take the values.
 
 5.4 FLOW_CLEAR
@@ -186,12 +190,17 @@ because the load at the end of the core reset will take the values.
 A write to FLOW_CLEAR returns the flow to the unseen state. The access ends
 (``apb_pready`` 1) once the clear has entered the core's pipeline, within one
 slot of the core seeing the request while it accepts ACKs, plus the
-synchronizers in both directions. A request seen in the 16 cycles before
-``ack_ready`` first rises waits for that. Every ACK of the flow taken after
-the access ends is treated as the flow's first. While a commit is being
-drained the clear waits for it. A FLOW_CLEAR written while core ready is 0,
-or pending when core ready falls, completes at once, because the sweep at the
-end of the core reset clears every flow.
+synchronizers in both directions. At the rated clocks, while the core accepts
+ACKs and no commit is pending, the access has at most six wait states. A
+request seen in the 16 cycles before ``ack_ready`` first rises waits for them
+and takes the first or second slot after them. The clear takes effect in its
+slot, the phase B cycle in which ``ack_ready`` stays 0 for it, which lies
+between the write and the end of the access. An ACK of the flow taken before
+the slot is processed on the old state, and the first one taken after it is
+the flow's first ACK. While a commit is being drained the clear waits for it.
+A FLOW_CLEAR written while core ready is 0 does not wait, and one pending when
+core ready falls ends then, because the sweep at the end of the core reset
+clears every flow.
 
 5.5 DROP_COUNT
 --------------
@@ -199,7 +208,10 @@ end of the core reset clears every flow.
 DROP_COUNT counts the ACKs dropped for a flow index of FLOWS or more or a hop
 count above 5. It is a 32-bit count that wraps and is cleared by a core reset.
 The register is sampled from the core continuously through its own handshake,
-so a read returns a count at most 40 ``pclk`` cycles old.
+so a read returns a count at most 40 ``pclk`` cycles old. A read that ends at
+the sixth or a later rising edge of ``pclk`` after ``rst_n`` falls returns 0
+until core ready rises again after the reset, and the count then starts from
+0.
 
 6. Resets
 =========
@@ -208,9 +220,12 @@ The two resets are independent. Each is synchronized into its own domain and
 is active at the core or APB registers from the second rising edge of its
 clock after the reset pin falls until the second rising edge after it rises.
 The APB port stays in reset two ``pclk`` cycles longer, until its
-configuration registers have left reset (section 8.3 of the Ferrara-CCE
-Specification), so ``apb_pready`` stays 0 for at least the first four rising
-edges of ``pclk`` after ``apb_presetn`` rises.
+configuration registers have left reset (Ferrara-CCE Specification, section
+8.3). An access whose response is already under way when ``apb_presetn``
+falls can still end at one of the first three rising edges of ``pclk`` after
+the fall, even where the pin has risen again. From the fourth edge after the
+fall, ``apb_pready`` and ``apb_pslverr`` are 0 until at least the fourth
+rising edge after ``apb_presetn`` rises.
 
 .. table:: Effect of each reset alone
 
@@ -218,10 +233,19 @@ edges of ``pclk`` after ``apb_presetn`` rises.
    Reset                       Effect
    ==========================  =========================================================
    ``rst_n`` alone             ACKs in flight are lost and their updates are not sent.
-                               ``upd_valid`` and ``ack_ready`` are 0 within 3 cycles.
+                               ``ack_ready`` and ``upd_valid`` can still be 1 in the two
+                               cycles after the first rising edge of ``clk`` that samples
+                               ``rst_n`` low. An ACK taken at the end of either cycle is
+                               lost with those in flight, and an update in them is that
+                               of an earlier ACK. Both are 0 from the third cycle.
                                All flows become unseen. The sweep takes 256 slots, then
                                the configuration registers are loaded, core ready rises
-                               and ``ack_ready`` follows 16 cycles later. DROP_COUNT is 0.
+                               and ``ack_ready`` follows 16 cycles later. At the rated
+                               clocks ``ack_ready`` first rises at the later of the 545th
+                               to 549th rising edge of ``clk`` after ``rst_n`` rises and
+                               the 39th to 43rd after ``apb_presetn`` rises. A FLOW_CLEAR
+                               seen before then can take the first slot, which delays it
+                               by two cycles. DROP_COUNT is 0.
                                The APB registers keep their values. A pending COMMIT or
                                FLOW_CLEAR completes at once.
    ``apb_presetn`` alone       The APB registers return to their reset values. An access
@@ -233,9 +257,10 @@ edges of ``pclk`` after ``apb_presetn`` rises.
                                17 ``clk`` cycles after ``apb_presetn`` rises.
    ==========================  =========================================================
 
-While a domain is in reset its port takes nothing: ``ack_ready`` is 0, and
-``apb_pready`` is 0 so that an access started during the reset, or in the
-first cycle after it, ends only once the APB registers are out of reset.
+Apart from those first cycles, a port takes nothing while its domain is in
+reset. ``ack_ready`` is 0, and ``apb_pready`` is 0 so that an access started
+during the reset, or in the first cycle after it, ends only once the APB
+registers are out of reset.
 
 7. Scan
 =======

@@ -152,8 +152,8 @@ after the last-update sequence:
        stage       = 0                        if multiplicative
        stage       = min(stage + 1, 15)       otherwise
 
-The stage returns to zero whenever the multiplicative step is taken, whether
-the step lowers or raises the window.
+When ``after`` holds, the stage returns to zero if the step was
+multiplicative, whether it lowered or raised the window.
 
 4.5 First ACK of a flow
 -----------------------
@@ -339,9 +339,17 @@ nothing (``ack_ready`` low, ``apb_pready`` low).
 
 Every request between the domains is a four-phase level handshake through
 two-flip-flop synchronizers. Each side returns its own half to idle in its own
-reset, and the other side returns to idle when it sees that. Multi-bit values
-(configuration, the clear's flow index, the drop count) are held stable by
-their sender for as long as the handshake that qualifies them is active.
+reset, and the other side returns to idle when it sees that. The APB side sees
+a core reset as core ready at 0, and holds its commit, clear and drop requests
+at 0 until core ready rises again. Multi-bit values (configuration, the
+clear's flow index, the drop count) are held stable by their sender for as
+long as the handshake that qualifies them is active.
+
+The drop count needs one more rule, because the APB side can still close a
+drop handshake with a sample after the core's half has dropped in a core
+reset. After its own reset the core takes a drop request only once it has seen
+the request at 0, so its count register never changes while the APB side
+holds the request and sees the acknowledgment.
 
 .. table:: Handshakes
 
