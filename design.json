@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=drop_reset"
     ]
   },
   "spec": "doc/specification.rst",

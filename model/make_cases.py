@@ -5,6 +5,7 @@
 
 import argparse
 import copy
+import math
 import os
 import random
 import sys
@@ -43,6 +44,7 @@ APB_TIMED = 32
 APB_AFTER = 64
 APB_RESET = 128
 APB_CUT   = 256
+APB_WATCH = 512
 
 STIM_MAGIC   = 0xCCE57100
 EXPECT_MAGIC = 0x0CCE
@@ -400,6 +402,9 @@ class Scenario:
         # A count is at most 40 pclk cycles old
         self.cycles(300)
         self.read(DROP_COUNT, self.core.drop_count)
+
+    def watch_drop_count(self, after):
+        self.apb(APB_WATCH, DROP_COUNT, self.core.drop_count, poll=after)
 
     def finish(self):
         self.op(OP_END)
@@ -1228,8 +1233,60 @@ def run_registers():
     return scenario
 
 
+# ----------------------------------------------------------------------------
+# DROP_COUNT across a core reset
+# ----------------------------------------------------------------------------
+
+CLK_NS  = 1.111
+PCLK_NS = 5.0
+
+# Each episode is (low, offset): rst_n stays low for low pclk cycles and falls
+# DROP_LEAD + offset clk cycles after the DROP_COUNT reads start. A read takes
+# 5 pclk cycles (22.5 clk), so the offsets step once over a read.
+DROP_EPISODES = [(300, 0), (1000, 3), (450, 6), (700, 9), (320, 12), (860, 15), (520, 18), (380, 21)]
+DROP_LEAD     = 60
+
+# Reads go on through the sweep, the load and the first samples after it
+DROP_WATCH_AFTER = 160
+
+
+def drops(scenario, sources, count):
+    rng = scenario.rng
+    for _ in range(count):
+        if rng.random() < 0.5:
+            scenario.ack(rng.randrange(512, 1024), rng.randrange(1 << 24), rng.randrange(1 << 24), rng.randint(0, 7),
+                         [filler_record(rng) for _ in range(5)])
+        else:
+            scenario.ack(rng.choice(sources).flow, rng.randrange(1 << 24), rng.randrange(1 << 24), rng.choice((6, 7)),
+                         [filler_record(rng) for _ in range(5)])
+        traffic(scenario, sources, rng.randint(0, 2))
+
+
+def run_drop_reset():
+    scenario = Scenario("drop_reset", 12)
+    rng = scenario.rng
+    scenario.boot(configuration())
+    sources = make_sources(scenario, rng.sample(range(512), 24))
+    traffic(scenario, sources, 40)
+    drops(scenario, sources, 152)
+    scenario.quiet_drop_count()
+
+    # Each reset clears the count, and drops after it count from 0
+    for low, offset in DROP_EPISODES:
+        scenario.watch_drop_count(DROP_WATCH_AFTER)
+        scenario.cycles(DROP_LEAD + offset)
+        scenario.core_reset(math.ceil(low * PCLK_NS / CLK_NS))
+        scenario.wait_apb()
+        scenario.wait_ready()
+        traffic(scenario, sources, 10)
+        drops(scenario, sources, rng.randint(20, 90))
+        scenario.quiet_drop_count()
+    scenario.finish()
+    return scenario
+
+
 RUNS = [run_workload, run_clear, run_distance, run_distance_gaps, run_bank, run_commit, run_reset_commit,
-        run_core_reset, run_apb_reset, run_errors, run_registers]
+        run_core_reset, run_apb_reset, run_errors, run_registers, run_drop_reset]
 
 
 def main():
