@@ -54,7 +54,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan region-density early placed-checks clean-flow ci function xcheck
+.PHONY: all synth floorplan place check-floorplan region-density early placed-checks clean-flow ci function xcheck \
+        drop-check
 
 all: place
 
@@ -100,13 +101,30 @@ function:
 xcheck:
 	python3 scripts/xcheck_reset.py
 
+# The drop count crossing across core resets, with probes inside the block.
+# DROP_RTL names another RTL folder to run it on. The check passes only when
+# the run exits cleanly and its last line is the pass line.
+DROP_RTL   ?= rtl
+DROP_CHECK := build/drop_check
+
+drop-check:
+	@mkdir -p $(DROP_CHECK)
+	rm -rf $(DROP_CHECK)/obj
+	verilator --binary --timing --quiet --no-sched-zero-delay -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module drop_handshake_tb --Mdir $(DROP_CHECK)/obj tb/drop_handshake_tb.v \
+	    $(sort $(wildcard $(DROP_RTL)/*.v)) tb/models/fakeram_256x128.v tb/cells/ICGx1_ASAP7_75t_L.v
+	$(DROP_CHECK)/obj/Vdrop_handshake_tb > $(DROP_CHECK)/run.log 2>&1; status=$$?; \
+	    grep -v '^- ' $(DROP_CHECK)/run.log; \
+	    test $$status = 0 && test "$$(grep -v '^- ' $(DROP_CHECK)/run.log | tail -n 1)" = "DROP HANDSHAKE PASS"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The test command: function checks, the reset X check, and the flow through
-# detailed placement held to its constraints, taps, grid and floorplan.
-ci: function xcheck place check-floorplan region-density early placed-checks
+# The test command: function checks, the reset X check, the drop count
+# crossing, and the flow through detailed placement held to its constraints,
+# taps, grid and floorplan.
+ci: function xcheck drop-check place check-floorplan region-density early placed-checks
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
