@@ -42,6 +42,9 @@ Ferrara-CCE Interface Specification. The runs are listed below.
    ``errors``         saturation, wrap, zero differences, drops, stage limit,
                       quotient truncation in every lane
    ``registers``      reset values, error responses, field widths
+   ``drop_reset``     DROP_COUNT read back to back across eight core resets of
+                      300 to 1,000 ``pclk`` cycles, the fall at eight offsets
+                      over one read, and drops counted from 0 after each boot
    =================  ==========================================================
 
 An APB reset during a commit may leave the core with the configuration from
@@ -94,6 +97,29 @@ their reset values afterwards. With the present RTL the reset at edge 1
 leaves the flow with its state and the other 21 episodes clear it. The
 episodes have been run in the sign-off's bench, coverage, mutant and
 gate-level checks (runs 15 and 16).
+
+A DROP_COUNT read returns a count at most 40 ``pclk`` cycles old, and a
+core reset clears the count (Ferrara-CCE Interface Specification, sections
+5.5 and 6). In each episode of the ``drop_reset`` run the bench reads
+DROP_COUNT back to back from before the fall of ``rst_n`` until 160 ``pclk``
+cycles after its release, and no dropped ACK is taken meanwhile. A read that
+starts 43 or more ``pclk`` edges after the fall (the 40 cycles and the
+synchronizers) must return 0. An earlier read may return the count from
+before the reset or 0.
+
+The drop count crosses from the core to the register file under the drop
+handshake (Ferrara-CCE Specification, section 8.2), which a test at the ports
+cannot watch. The own check ``make drop-check`` (``tb/drop_handshake_tb.v``,
+in Verilator) places 1,600 core resets against that handshake. The fall of
+``rst_n`` steps from 0 to 49.875 ns after a rise of the register file's
+request in 125 ps steps, which covers more than one handshake period
+(30 ns), at each of four ``pclk`` phases a quarter of a ``clk`` period
+apart. At every rising edge of ``pclk`` at which the register file holds the
+request and sees the acknowledgment, the core's count register must not
+have changed since the edge before. The check also reads DROP_COUNT by the
+rule of the ``drop_reset`` run and, after each boot, reads back the new drops
+exactly. It ends with ``DROP HANDSHAKE PASS`` or ``DROP HANDSHAKE FAIL``, and
+the target fails unless the run ends cleanly with the pass line.
 
 A four-state run in Icarus (``scripts/xcheck_reset.py``) starts every
 register unknown and checks that no control output is unknown after reset.

@@ -212,6 +212,7 @@ seen to fail once on a bad input, as listed below.
 | `scripts/path_excerpts.py` | writes the worst path of each sign-off timing report | a missing timing folder |
 | open clock pin check in `flow/cts.tcl` | no clock pin left open by the tree | the six SRAM clock pins before they are hung on the tree |
 | cell list guard in `flow/eco.tcl` | the ECO's barred cells and the delay cells freed for hold repair are both found in the libraries | a barred list of one pattern that matches no cell (`ECO_DONT_USE='NOSUCHCELL*'`, the guard's lines run on the libraries alone) |
+| `tb/drop_handshake_tb.v` (`make drop-check`) | over 1,600 core resets placed across the drop handshake, the core's drop count unchanged since the previous `pclk` edge at every edge at which the register file samples it, DROP_COUNT 0 during each reset and new drops counted from 0 | release 1.0's RTL (342 of the 1,600 resets change the count under a sample, 76 of them within 1.2 ns of the edge, and 1,031 read the count from before the reset while the reset holds) |
 
 ## Documents
 
