@@ -252,16 +252,21 @@ scan-sim: eco
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v \
 	    --chains $(RESULTS)/scan_chains.txt
 
-# The whole sign-off: every stage from a clean checkout, the command's full
-# run, and the project's own checks. It takes hours. The own checks run even
-# when the command fails, and the target then fails with it.
+# The whole sign-off: every stage from a clean checkout, then the command's
+# full run and the project's own checks side by side. It takes hours. The
+# target fails when either fails, or when either leaves no exit status.
 SIGNOFF_ARGS ?=
+OWN_CHECKS   := check-views clock-report vt-share stack-check scan-sim xcheck drop-check \
+                region-density region-density-final
 
 signoff: eco views
-	signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
-	$(MAKE) -j 6 check-views clock-report vt-share stack-check scan-sim xcheck \
-	    region-density region-density-final
-	exit $$(cat build/signoff.status)
+	rm -f build/signoff.status build/own_checks.status
+	( signoff run signoff/ferrara_cce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > build/signoff.status ) & \
+	( $(MAKE) -j 6 $(OWN_CHECKS) > build/own_checks.log 2>&1; echo $$? > build/own_checks.status ); \
+	wait
+	cat build/own_checks.log
+	@echo "signoff: command exit $$(cat build/signoff.status 2>/dev/null || echo none), own checks exit $$(cat build/own_checks.status 2>/dev/null || echo none)"
+	test "$$(cat build/signoff.status 2>/dev/null)" = 0 && test "$$(cat build/own_checks.status 2>/dev/null)" = 0
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \

@@ -134,3 +134,9 @@ says which run showed it.
      - An even row count. Rows and grid start two rows inside the north and south edges, so no shape of one copy reaches the next.
      - floorplan check, and DRC and LVS of two stacked copies
      - open: the floorplan check passes. The stacked-copy check passes on the routed and repaired blocks of run 13 (0 new markers, nearest shapes 0.981 um apart on M2, with the grid's rails on M1 and M2), run 14 (0 new markers of 64,809, nearest shapes 0.972 um apart on M4) and runs 16 and 17 (0 new markers of 64,805, nearest shapes 0.981 um apart on M2). On the routed block of run 11a it stands one copy unmirrored on another, north edge on south edge as the Ferrara-CCE Integration Notes place them (section 1), and checks 3 um either side of the seam. Each of the 65,036 markers of the kit's DRC deck in the pair is also found in one copy alone. No shape of one copy touches a connected shape of the other, and no net joins VDD to VSS or one copy to the other. The nearest shapes of the two copies are 0.945 um apart (M2), and every layer clears its widest spacing rule of the deck. The SRAM macros have no layout in the GDS, so their outlines were measured instead, at 1.057 um. LVS of the pair was not run, since the kit has no LVS deck
+   * - R19
+     - serious
+     - A core reset dropped the core's half of the drop handshake while the APB side held its request, so DROP_COUNT kept the count from before the reset for the whole reset, and the core could reload its count register just before the APB side sampled it.
+     - The APB side holds the drop request and its sample at 0 while core ready is 0. After its own reset the core takes a drop request only once it has seen the request at 0.
+     - bench run ``test=drop_reset``, own check ``make drop-check``
+     - closed, passes: both fail on release 1.0's RTL and pass on release 1.1's (runs of the bench and the own check on the RTL)

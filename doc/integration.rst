@@ -608,7 +608,7 @@ are listed below.
 
 The runs are ``workload``, ``clear``, ``distance``, ``distance_gaps``,
 ``bank``, ``commit``, ``reset_commit``, ``core_reset``, ``apb_reset``,
-``errors`` and ``registers``. The bench runs ``apb_pclk`` at about 5 ns,
+``errors``, ``registers`` and ``drop_reset``. The bench runs ``apb_pclk`` at about 5 ns,
 drifting against ``clk`` by up to 39 ps a cycle, ties ``scan_en`` and
 ``scan_mode`` to 0, and drives ``scan_in`` with a pattern that changes every
 cycle. It compares every update, in order, with the model's, prints its
