@@ -18,10 +18,10 @@ proc setting {name default} {
 set input       [setting ECO_INPUT build/flow/results/asap7/ferrara_cce/base/6_final.odb]
 set results     [setting ECO_RESULTS build/flow/results/asap7/ferrara_cce/eco]
 set sdc         [setting SDC constraints/func.sdc]
-# A setup margin, since the sign-off extracts the block on its own and its
-# figures differ from this session's by a few ps (run 11: -0.78 ps at the
-# sign-off, met here)
-set setup_margin [setting SETUP_SLACK_MARGIN 5]
+# A setup margin, because every signal net is routed again after the repair
+# and the final extraction reads lower than this session's (run 20: +5.7 ps
+# here, -0.8 ps in the final report; run 11: -0.78 ps at the sign-off)
+set setup_margin [setting SETUP_SLACK_MARGIN 15]
 set hold_margin  [setting HOLD_SLACK_MARGIN 15]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
