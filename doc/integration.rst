@@ -13,10 +13,9 @@ macros. The core clock ``clk`` runs at 900 MHz (1.111 ns) and the APB clock
 ``apb_pclk`` (``pclk`` in the constraints) at 200 MHz, asynchronous to
 ``clk``. The NIC holds four copies of the block in one column.
 
-The figures below are those of run 17, which rebuilt the block from an
-empty build folder and signed off release 1.0, and each names its run. Its
-final DEF, LEF, netlist and Liberty models are the same files, byte for
-byte, as those of run 16.
+The figures below are those of run 20, which signed off release 1.1, and
+each names its run. Run 20 built every stage from an empty build folder and
+repeated the ECO and later stages once with a larger setup margin.
 
 1. Placement on the Chip
 ========================
@@ -62,7 +61,8 @@ Specification, section 9.1). Two copies therefore face each other with VSS
 rails 1.08 um apart and share none.
 
 The nearest shape of each kind to the north and south edges is listed below
-(routed block of run 17).
+(routed blocks of runs 17 and 20, whose floorplan and grid scripts are the
+same).
 
 .. table:: Clearance at the north and south edges
 
@@ -77,8 +77,8 @@ The nearest shape of each kind to the north and south edges is listed below
    ==========================  ============  ============
 
 The seam of two copies stacked in this way was checked with ``make
-stack-check`` on the GDS of run 17. In a 6 um window over the seam, the kit's
-DRC deck found 64,805 markers in the pair and none that a copy alone does not
+stack-check`` on the GDS of run 20. In a 6 um window over the seam, the kit's
+DRC deck found 64,236 markers in the pair and none that a copy alone does not
 have. No shape of one copy touches a connected shape of the other, and no
 net joins the copies or VDD to VSS. The nearest shapes of the two copies are 0.981 um
 apart (M2), and every layer clears its spacing rule. The column has three
@@ -152,8 +152,8 @@ The corners are listed below.
    FF      0.77 V     0 C
    ======  =========  ===========
 
-The netlist is written without filler, decap and tap cells. In run 17 it
-holds 13,971 scan flip-flops, one lockup latch, 1,195 clock gates and the six
+The netlist is written without filler, decap and tap cells. In run 20 it
+holds 13,972 scan flip-flops, one lockup latch, 1,171 clock gates and the six
 SRAM macros. The GDS holds the routed block, but its ``fakeram_256x128`` cell
 is empty, because the kit gives the macro as an abstract only.
 
@@ -270,7 +270,7 @@ builds them.
 
 The pair gap is the space between the VDD and the VSS strap of a pair. The
 M8 straps run west to east inside the block and lie under the LEF's M8
-obstruction. In run 17 they are centred at y = 4.54 + 21.6k um (VSS) and
+obstruction. In runs 17 and 20 they are centred at y = 4.54 + 21.6k um (VSS) and
 6.54 + 21.6k um (VDD), k = 0 to 7. The five pairs up to y = 92.94 um run from
 x = 2.808 um (VSS) or 3.480 um (VDD) to 316.552 or 317.224 um, and the three
 pairs above end at x = 200.28 or 202.28 um, west of the notch.
@@ -282,7 +282,7 @@ VDD and VSS are 15 M9 straps each, running south to north, 1.6 um wide and
 21.6 um apart, in pairs with VSS to the west and 0.4 um between the two.
 Every strap starts at y = 0.531 um. The ten pairs west of the notch end at
 y = 158.769 um, and the five pairs under the notch end at y = 94.580 um. The
-straps of the LEF of run 17 are listed below (x in um).
+straps of the LEFs of runs 17 and 20 are listed below (x in um).
 
 .. table:: M9 supply straps
 
@@ -331,24 +331,24 @@ delay from the pin is limited to 350 ps and the skew over all sinks, SRAM
 clock pins included, to 80 ps, at every corner and for both clocks
 (Ferrara-CCE Specification, section 10).
 
-The figures below were given by ``make clock-report`` in run 17, on the
+The figures below were given by ``make clock-report`` in run 20, on the
 parasitics of the views. Insertion is the latest late arrival at a sink,
 with the 5% derate and the input driver of the constraints. Skew is the
-spread of the sinks' mean arrivals. ``clk`` has 12,978 sinks, six of them
+spread of the sinks' mean arrivals. ``clk`` has 12,979 sinks, six of them
 SRAM clock pins, and ``apb_pclk`` has 1,000.
 
-.. table:: Clock insertion and skew, run 17 (ps)
+.. table:: Clock insertion and skew, run 20 (ps)
 
    ======  =============  ========  ==============  =========
    Corner  clk insertion  clk skew  pclk insertion  pclk skew
    ======  =============  ========  ==============  =========
-   SS      348.6          48.5      207.9           23.9
-   TT      273.9          37.9      162.2           20.3
-   FF      233.9          33.1      138.2           19.4
+   SS      333.6          41.4      204.0           25.9
+   TT      261.8          34.2      158.4           22.6
+   FF      223.9          31.2      134.2           20.7
    ======  =============  ========  ==============  =========
 
-The insertion of ``clk`` at SS meets its limit by 1.4 ps. The sign-off of
-run 17 gives 18.0 ps of skew among the port registers of ``clk`` at SS
+The insertion of ``clk`` at SS meets its limit by 16.4 ps. The sign-off of
+run 20 gives 16.8 ps of skew among the port registers of ``clk`` at SS
 (limit 55.6 ps).
 
 5.2 Insertion in the models
@@ -359,8 +359,8 @@ and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, so that the
 chip's timing tool sees the latency of the block's tree. The models are
 written without source latency and without the input driver of the
 constraints, and the chip's tool adds the delay of its own driver and net.
-At SS the rising-edge arcs of ``clk`` are 251.8 ps (min) and 312.4 ps (max)
-in run 17, and ``make check-views`` found them equal to the routed block.
+At SS the rising-edge arcs of ``clk`` are 243.7 ps (min) and 298.8 ps (max)
+in run 20, and ``make check-views`` found them equal to the routed block.
 
 5.3 Matching copies
 -------------------
@@ -445,14 +445,14 @@ model holds the early delays, output slews and pin capacitances, and is
 otherwise the same as the late model. The largest shift of a table from the
 late model to the early one is given below.
 
-.. table:: Largest late-to-early shift, run 17
+.. table:: Largest late-to-early shift, run 20
 
    ======  ==========
    Corner  Shift
    ======  ==========
-   SS      25.4 ps
-   TT      17.7 ps
-   FF      13.5 ps
+   SS      27.5 ps
+   TT      19.7 ps
+   FF      15.1 ps
    ======  ==========
 
 The early model must be read as the minimum library of its corner
@@ -484,17 +484,17 @@ it.
 ``make check-views`` times the routed block and each model in a harness of
 its own with the same port constraints, the early model read as the minimum
 library, and compares every port's worst setup and hold slack and each
-clock's insertion delay. The limit is 10 ps. The results of run 17 are
+clock's insertion delay. The limit is 10 ps. The results of run 20 are
 given below.
 
-.. table:: Models against the routed block, run 17
+.. table:: Models against the routed block, run 20
 
    ======  ===================  ===================  ==================
    Corner  Figures, func        Figures, shift       Largest difference
    ======  ===================  ===================  ==================
-   SS      1,024                1,036                1.3 ps
-   TT      1,024                1,036                1.2 ps
-   FF      1,024                1,036                1.2 ps
+   SS      1,024                1,036                0.6 ps
+   TT      1,024                1,036                0.6 ps
+   FF      1,024                1,036                0.6 ps
    ======  ===================  ===================  ==================
 
 The SRAM macros have one typical timing view, which serves every corner with
@@ -507,27 +507,27 @@ are therefore estimates at SS and FF.
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per rail, measured from its M9 pins with each SRAM macro counted as active at
 3 mW. The chip's drop from its bumps to those pins adds to it and must be
-budgeted at the chip level. The sign-off analysis of run 17 is static, at
+budgeted at the chip level. The sign-off analysis of run 20 is static, at
 0.70 V, and holds each net at its supply over all 15 of its M9 pin shapes, so
 its figure holds only with every strap connected.
 
-The power and IR-drop figures of run 17 are listed below.
+The power and IR-drop figures of run 20 are listed below.
 
-.. table:: Power and IR drop, run 17
+.. table:: Power and IR drop, run 20
 
    =================================  ===============================  =========
    Figure                             Value                            Limit
    =================================  ===============================  =========
-   static IR drop, VDD                0.56% (3.94 mV)                  3%
-   static IR drop, VSS                0.54% (3.78 mV)                  3%
-   power at the workload, TT          56.0 mW                          none
+   static IR drop, VDD                0.59% (4.15 mV)                  3%
+   static IR drop, VSS                0.59% (4.12 mV)                  3%
+   power at the workload, TT          55.9 mW                          none
    =================================  ===============================  =========
 
 The workload is the testbench's ``workload`` run, 640 ACKs at full rate over
 96 flows. The six SRAM macros are counted at 3 mW each, and the activity
 comes from a simulation without cell delays, so glitch power is not
-included. The recorded sign-off figures of run 17 give the total alone
-(55.96 mW), with no breakdown by unit, clock or kind of power.
+included. The recorded sign-off figures of run 20 give the total alone
+(55.88 mW), with no breakdown by unit, clock or kind of power.
 
 9. Scan
 =======
@@ -535,18 +535,18 @@ included. The recorded sign-off figures of run 17 give the total alone
 Every flip-flop of both domains is a scan flip-flop (SDFH), stitched by
 location into eight chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched one clock domain after the other,
-so only one chain changes clock. The chains of run 17 are listed below.
+so only one chain changes clock. The chains of run 20 are listed below.
 
-.. table:: Scan chains, run 17
+.. table:: Scan chains, run 20
 
    =====  ======  ==========================================
    Chain  Stages  Clock
    =====  ======  ==========================================
-   0      1,746   ``clk``
-   1      1,747   ``clk``
-   2      1,746   ``clk``
-   3      1,747   ``clk``
-   4      1,746   ``clk``
+   0      1,747   ``clk``
+   1      1,746   ``clk``
+   2      1,747   ``clk``
+   3      1,746   ``clk``
+   4      1,747   ``clk``
    5      1,746   ``clk``
    6      1,747   ``clk``
    7      1,746   ``clk`` (746), then ``apb_pclk`` (1,000)
@@ -567,9 +567,9 @@ same waveform and time the lockup latch and the scan ports against both, so
 the block's shift timing assumes their edges are aligned at its pins. Every
 port is budgeted at 4.0 ns of input and output delay in this mode, 40% of the
 10 ns tester period. ``scan_en`` is also the test enable of every clock gate,
-and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 17 the
+and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 20 the
 scan shift simulation (``make scan-sim``) shifted a pattern through all
-eight chains of the final netlist, 13,971 stages in 3,510 cycles at 10 ns,
+eight chains of the final netlist, 13,972 stages in 3,510 cycles at 10 ns,
 and it passes. No test patterns come with the hand-off, and no fault coverage
 was measured.
 
@@ -627,11 +627,11 @@ bench in place of the RTL, together with three kinds of model:
   repository's ``scripts/scan_shift_sim.py`` builds them with Yosys from the
   kit's TT Liberty for its own runs.
 
-The sign-off of run 17 ran the eleven runs on the synthesized and the final
-netlists, and all 22 pass. These runs check the netlist's function and not
+The sign-off of run 20 ran the twelve runs on the synthesized and the final
+netlists, and all 24 pass. These runs check the netlist's function and not
 its timing, because the bench has no SDF annotation. ``scripts/xcheck_reset.py
 --netlist <file>`` runs the four-state reset check on a netlist in place of
-the RTL. In run 17 it ran on the RTL.
+the RTL. In run 20 it ran on the RTL.
 
 11. Not Checked
 ===============
@@ -645,19 +645,19 @@ given.
    Item                          Extent and reason
    ============================  ==============================================================
    LVS of two stacked copies     not run, because the kit has no LVS deck. The seam check of
-                                 run 17 covers DRC, contacts, supply shorts and spacing at the
+                                 run 20 covers DRC, contacts, supply shorts and spacing at the
                                  seam (section 1.2).
    LVS of the block              no device was extracted, because the kit has no LVS deck. The
-                                 sign-off of run 17 traced the GDS's metal and vias to the
+                                 sign-off of run 20 traced the GDS's metal and vias to the
                                  cells' pins.
    antennas                      not judged, because the ASAP7 kit has no antenna rules
    SRAM macros                   no layout in the GDS, so DRC, LVS and the seam check do not
                                  see inside them. Their outlines were measured at the seam
-                                 instead, 1.057 um apart (run 17). Their timing view is
+                                 instead, 1.057 um apart (run 20). Their timing view is
                                  typical only (section 7.3).
-   DRC of the block              the sign-off of run 17 ran the kit's deck on 103 of the die's
-                                 512 windows, and does not judge the 19 rules that stock
-                                 blocks break too (59,314 markers)
+   DRC of the block              the sign-off of run 20 ran the kit's deck on 103 of the die's
+                                 512 windows, and does not judge the 20 rules that stock
+                                 blocks break too (59,679 markers)
    other neighbours              the seam check covers the north and south edges of two copies
                                  only. The notch and the west and east edges were not checked
                                  against the blocks placed there.
@@ -665,8 +665,8 @@ given.
    gate-level timing             the gate-level runs have no SDF annotation (section 10)
    equivalence in scan           the final netlist was compared with the RTL with ``scan_en``
                                  and ``scan_mode`` at 0 only, and ``scan_out`` was not
-                                 compared. Two of 42,875 compare points rest on 20,000 random
-                                 cycles (run 17).
+                                 compared. Two of 42,878 compare points rest on 20,000 random
+                                 cycles (run 20).
    glitch power                  not included in the power figure (section 8)
    test gaps                     the wrap of DROP_COUNT, FLOWS other than 512 and the scan
                                  outputs in functional use are not tested (Ferrara-CCE

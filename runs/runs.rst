@@ -39,6 +39,9 @@ figure that the run's stage does not give.
    17a  7513dba     eco      +11.39       0          +12.43     0         0         54%   110,807     017_clean_signoff.rst
    18   7513dba*    grt      +0.18        --         +11.2      0         --        --    --          018_notch_fill_trial.rst
    19   904d7e3*    grt      --           --         -27.2      --        --        --    --          019_tree_trials.rst
+   20   7ea0a70     final    -3.11        -0.003     +0.29      0         --        54%   111,064     020_release_1_1.rst
+   20a  7ea0a70     eco      -0.76        -0.001     +11.68     0         --        54%   111,064     020_release_1_1.rst
+   20b  67afc8b     eco      +12.98       0          +7.07      0         0         54%   111,064     020_release_1_1.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Run 16 starts from run 15's routed block, so it has an ECO row only. Run 17
@@ -50,6 +53,10 @@ Run 19 is a set of clock tree trials on 904d7e3's placement, each changing
 only the tree script; the row gives trial G, whose hold after the tree stage
 is shown, and whose global route stopped on congestion (GRT-0232), as did
 trials C and H.
+Run 20 rebuilt every stage from an empty build folder at 7ea0a70; its ECO
+(20a) ended 0.76 ps short of setup in the final report, and the ECO and later
+stages ran again with a 15 ps setup margin at 67afc8b (20b), which the
+sign-off passed. Its trial H is recorded with it.
 Overflow at placement is the global placer's routing estimate; from run 7 on
 it is the global router's. Cells are standard cells without fill, taps or
 macros, at synthesis from run 11 on. DRC counts the sign-off's judged markers

@@ -7,23 +7,31 @@ bottleneck, smooths the flow's utilization and sends a new congestion window,
 one acknowledgment every two cycles at 900 MHz. It is hardened in ASAP7 as one
 L-shaped macro, `ferrara_cce`, with 512 flow contexts in six 256x128 SRAMs.
 
-Release 1.0 of the block is signed off by run 17: `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder in a fresh
-clone of commit 7513dba, run on 2026-12-23 at 8 threads, rebuilt every
-stage to GDS, the ECO and the views, ended `SIGNOFF PASS` in both modes and
-at every corner with the outline goal of the locked limits passing, and
-every own check of that run passed (runs/017_clean_signoff.rst). Its figures
-equal run 16's, which had repeated only the ECO and later stages. The table
-below gives run 17's figures.
+Release 1.1 of the block is signed off by run 20 (runs/020_release_1_1.rst).
+It mends the drop-count handshake under a core reset and takes the clock
+trunk's last repeater out. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+began on 2026-12-24 in a fresh clone of commit 7ea0a70 with an empty build
+folder and built every stage at 8 threads. Its ECO ended 0.76 ps short of
+setup in the final report, so the ECO's setup margin was raised (commit
+67afc8b), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit
+67afc8b in the same folder found synthesis to the finishing stage up to date
+by content, ran the ECO and the views again, and ran the full sign-off and
+every own check side by side. It ended `SIGNOFF PASS ferrara_cce: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record). The table below gives its
+figures. Release 1.1 does not reach the 320 ps of clock insertion that was
+sought for it (open items below).
 
-![Routed block of run 17 (M4 and M6)](runs/pictures/route_run17.png)
+![Routed block of run 20 (M4 and M6)](runs/pictures/route_run20.png)
 
 ## RTL freeze
 
 The RTL is frozen at commit 0ac23e3; later RTL changes need a reason from a
-report, a review or a failing test. At that commit synthesis gives 110,807
+report, a review or a failing test. At that commit synthesis gave 110,807
 standard cells and 22,149.8 um2 of cell area, of which the six SRAM macros
-are 8,426.9 um2 (run 11). The 54% starting utilization gives the L outline:
+are 8,426.9 um2 (run 11). The one change since, the drop-count handshake
+under a core reset (commit 7ea0a70, after the testbench run `drop_reset`
+and the own check `make drop-check` failed on it), gives 111,070 cells and
+22,181.0 um2 (run 20). The outline stays that of the freeze. The 54%
+starting utilization gives the L outline:
 
 | Figure | Value |
 |---|---|
@@ -36,63 +44,68 @@ are 8,426.9 um2 (run 11). The 54% starting utilization gives the L outline:
 
 Each figure names the run that gave it; the runs are listed in
 [runs/runs.rst](runs/runs.rst), and the sign-off's figures of the last full
-run are in [runs/signoff.csv](runs/signoff.csv). Run 17 is `make signoff`
-of commit 7513dba from an empty build folder, with its recorded sign-off
-and own checks; the region density and the clock report's stage breakdown
-were run afterwards on its final block, at commit 6980bd1.
+run are in [runs/signoff.csv](runs/signoff.csv). Run 20 is the sign-off of
+commit 67afc8b described above, in a build folder that run 20 filled from
+empty at 7ea0a70 (the stage inputs differ only in the ECO's margin). Every
+figure below comes from its `make signoff`, sign-off and own checks.
 
 | Target | Limit | Figure | Run, commit |
 |---|---|---|---|
-| Throughput | 500 ACKs per 1,000 cycles | 500 | sign-off bench, run 17, 7513dba |
-| Latency, ACK register to update register | at most 48 cycles | 40 | sign-off bench, run 17, 7513dba |
-| Bench, 11 runs against the reference model | all pass | 15 of 15 items pass | sign-off, run 17, 7513dba |
-| Gate-level simulation, synthesized and final netlists | all pass | 22 of 22 | sign-off, run 17, 7513dba |
-| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | sign-off, run 17, 7513dba |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off, run 17, 7513dba |
-| Equivalence, RTL and netlist checks, crossings, structure | pass | pass | sign-off, run 17, 7513dba |
-| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +11.4 ps | sign-off, run 17, 7513dba |
-| Hold, func, every corner | >= 0 | +12.4 ps worst (FF) | sign-off, run 17, 7513dba |
-| Hold, scan shift, every corner | >= 0 | +12.4 ps worst (FF); scan ports met (run 11a: -82.2 ps from scan_in[5], -21.4 ps at scan_out[7]) | sign-off, run 17, 7513dba |
-| Clock insertion, clk, from the west pin | at most 350 ps | 348.6 ps SS, 273.9 TT, 233.9 FF (latest late arrival, 5% derate) | `make clock-report`, run 17 |
-| Clock skew over all sinks, SRAM clock pins included | at most 80 ps | 48.5 ps SS, 37.9 TT, 33.1 FF | `make clock-report`, run 17 |
-| pclk insertion and skew | 350 ps, 80 ps | 207.9 ps, 23.9 ps at SS | `make clock-report`, run 17 |
-| Clock pin slew at TT, tree, propagated clocks (sign-off clocks) | at most 60 ps | 57.42 ps worst of 13,972 pins (run 13: 71.35 ps) | sign-off, run 17, 7513dba |
-| Slew at every corner (Liberty limit) | at most 320 ps | none over; worst 286.0 ps at FF, 274.0 at SS (run 15: 2 pins over at SS, 330.0 ps worst) | sign-off, run 17, 7513dba; run 15, 7c22993 |
-| Buffer at every switching port | all ports | passes | sign-off, run 17, 7513dba |
-| Scan chains | 8, balanced within 5% | 1,746 to 1,747 stages (0.06%), 1 lockup latch; shift simulation of 13,971 stages passes on the final netlist | `make scan-sim`, run 17 |
-| Reset X check | no unknown control output | passes | `make xcheck`, run 17 |
-| Synthesized cells | about 49,000 (estimate), planned 98,000, size check at 1.5 times | 110,807 | sign-off size check passes, run 17 |
-| SLVT share | at most 32% of cells | 15.3% | `make vt-share`, run 17 |
-| Static IR drop | at most 3% per rail | 0.56% VDD, 0.54% VSS | sign-off ir, run 17, 7513dba |
-| Power at the workload | none | 56.0 mW at TT | sign-off power, run 17, 7513dba |
-| Routing | M1 to M7 signals, grid on M8 and M9 | passes | sign-off routing, run 17, 7513dba |
-| DRC | no class beyond a stock block's | no judged marker (run 11a: 179 V1.S.3) | sign-off drc, run 17, 7513dba |
-| LVS | clean | passes (no device extraction: the kit has no LVS deck) | sign-off lvs, run 17, 7513dba |
-| Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 17 |
-| Liberty models against the routed block | within 10 ps | 1,024 figures a corner (func), 1,036 (shift), largest difference 1.3 ps (SS), 1.2 (TT, FF) | `make check-views`, run 17, and at the release commit |
-| Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers of 64,805, 0 contacts, 0 shorts, nearest shapes 0.981 um (M2) | `make stack-check`, run 17 |
-| Outline, fixed at RTL freeze | die area 50,745 to 50,760 um2 | 50,753 um2 (318.60 x 159.30 um) | sign-off goals, run 17, 7513dba |
-| Clock insertion path, stages at SS | record | pin to root 96.0 ps, tree 143.4, leaf 57.9, clock gate 48.1, sink wire 3.3 | `make clock-report` at 6980bd1 on run 17's block |
-| Cell density by floorplan region | record | 46.4% over all rows after placement, 34.0% under the notch; 51.1% and 39.2% on the final block | `make region-density` at 6980bd1 on run 17's databases |
-| Continuous integration time | 20 minutes | 18.9 minutes with 8 threads in a fresh clone with an empty HOME (d9c5529); 18.2 with 4 beside a layout run (6980bd1) | CI |
+| Throughput | 500 ACKs per 1,000 cycles | 500 | sign-off bench, run 20, 67afc8b |
+| Latency, ACK register to update register | at most 48 cycles | 40 | sign-off bench, run 20, 67afc8b |
+| Bench, 12 runs against the reference model | all pass | 16 of 16 items pass | sign-off, run 20, 67afc8b |
+| Gate-level simulation, synthesized and final netlists | all pass | 24 of 24 | sign-off, run 20, 67afc8b |
+| Line and branch coverage | 90% | 99.2% lines, 98.9% branches | sign-off, run 20, 67afc8b |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off, run 20, 67afc8b |
+| Equivalence, RTL and netlist checks, crossings, structure | pass | pass | sign-off, run 20, 67afc8b |
+| Drop count across core resets | read 0 during a reset, count unchanged under its sample | passes, 1,600 resets | `make drop-check`, run 20 |
+| Core clock setup at 1.111 ns, SS 0.63 V 100 C, extracted | WNS >= 0 | +13.0 ps | sign-off, run 20, 67afc8b |
+| Hold, func and scan shift, every corner | >= 0 | +7.1 ps worst (FF, both modes); +31.2 ps at SS | sign-off, run 20, 67afc8b |
+| Clock insertion, clk, from the west pin | at most 350 ps | 333.6 ps SS, 261.8 TT, 223.9 FF (latest late arrival, 5% derate); release 1.1 sought 320 ps at SS | `make clock-report`, run 20 |
+| Clock skew over all sinks, SRAM clock pins included | at most 80 ps | 41.4 ps SS, 34.2 TT, 31.2 FF | `make clock-report`, run 20 |
+| pclk insertion and skew | 350 ps, 80 ps | 204.0 ps, 25.9 ps at SS | `make clock-report`, run 20 |
+| Clock pin slew at TT | at most 60 ps | 59.24 ps (run 17: 57.42 ps); release 1.1 sought 55 ps | `make clock-report`, run 20 |
+| Clock insertion path, stages at SS | record | pin to root 66.4 ps, tree 166.6, leaf 48.0, clock gate 49.8, sink wire 2.8 | `make clock-report`, run 20 |
+| Slew, capacitance and fanout at every corner | Liberty limits | none over; worst slew 282.8 ps at SS and 244.0 ps at FF (limit 320 ps), worst load 18.47 fF (limit 23.04 fF) | sign-off, run 20, 67afc8b |
+| Buffer at every switching port | all ports | passes | sign-off, run 20, 67afc8b |
+| Scan chains | 8, balanced within 5% | 8 chains, 13,972 stages; shift simulation of 3,510 cycles passes on the final netlist | `make scan-sim`, run 20 |
+| Reset X check | no unknown control output | passes | `make xcheck`, run 20 |
+| Synthesized cells | about 49,000 (estimate), planned 98,000, size check at 1.5 times | 111,070 | sign-off size check passes, run 20 |
+| SLVT share | at most 32% of cells | 15.4% of 125,778 | `make vt-share`, run 20 |
+| Static IR drop | at most 3% per rail | 0.59% VDD, 0.59% VSS | sign-off ir, run 20, 67afc8b |
+| Power at the workload | none | 55.9 mW at TT | sign-off power, run 20, 67afc8b |
+| Routing | M1 to M7 signals, grid on M8 and M9 | passes: 0 of 126,787 signal nets open, 0 shorts, 607,510 um of wire | sign-off routing, run 20, 67afc8b |
+| DRC | no class beyond a stock block's | passes | sign-off drc, run 20, 67afc8b |
+| LVS | clean | passes (no device extraction: the kit has no LVS deck) | sign-off lvs, run 20, 67afc8b |
+| Antennas | repaired | not judged: the kit has no antenna rules | sign-off, run 20 |
+| Liberty models against the routed block | within 10 ps | 1,024 figures a corner (func), 1,036 (shift), largest difference 0.6 ps | `make check-views`, run 20 |
+| Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers of 64,236, 0 contacts, 0 shorts, nearest shapes 0.945 um (M2) | `make stack-check`, run 20 |
+| Outline, fixed at RTL freeze | die area 50,745 to 50,760 um2 | 50,753 um2 (318.60 x 159.30 um) | sign-off goals, run 20, 67afc8b |
+| Cell density by floorplan region | record | 46.4% over all rows after placement, 32.3% under the notch; 51.1% and 37.4% on the final block | `make region-density`, `make region-density-final`, run 20 |
+| Continuous integration time | 20 minutes | measured at the release commit (below) | CI |
 
 What is open, and why:
 
-- **Narrow margins**: the clock insertion at SS meets 350 ps by 1.4 ps, and
-  the worst clock pin slew at TT meets 60 ps by 2.6 ps (run 17). The
-  insertion's stages are on record (runs/017_clean_signoff.rst). Leaving out
-  the middle of the trunk's three repeaters read about 10 ps less on
-  placement estimates, with the same skew and hold; it needs a new tree
-  stage and a clean run, and was not made. Release 1.1, a tree rebuilt for
-  320 ps at SS, was tried in run 19 (runs/019_tree_trials.rst): on
-  placement estimates the best trees read 317.9 and 326.8 ps against 362.6
-  ps for release 1.0's, but every tree with the larger gate clusters
-  stopped in global routing on congestion after repair (GRT-0232), so none
-  was routed and release 1.0 stays the hand-off. The flow's tree script is
-  release 1.0's; the trials are kept as diffs.
+- **Clock insertion of release 1.1** (pending row `clock_insertion_320ps`
+  in signoff/pending): 333.6 ps at SS against the 320 ps sought, and 59.24
+  ps of clock pin slew at TT against the 55 ps sought (run 20; release 1.0:
+  348.6 ps and 57.42 ps). Three trees missed 320 ps. Run 20's tree (trunk
+  without its repeater at the root, 338.1 ps on placement estimates) routed
+  and gives the figures above. Trees with gate clusters of 14 within 35 um
+  and BUFx16f levels read 317.9 ps (trial G) and 326.8 ps (trial H) on
+  placement estimates in run 19, and 318.9 ps (trial H) on run 20's
+  placement, but none finished global routing: G and C stopped on
+  congestion (GRT-0232) after over 4,000 hold buffers, and H's last route
+  in run 20 had not ended after 55 minutes, after 5,078 hold buffers. What
+  limits them is hold at the ACK input registers and the SRAM pins, whose
+  clocks move against the input ports' reference and the launching
+  registers when the gate tree gets faster (runs/019_tree_trials.rst,
+  runs/020_release_1_1.rst). Hold after the ECO is thinner than release
+  1.0's (+7.1 ps against +12.4 ps), and global routing's repair placed
+  2,776 hold buffers against release 1.0's 679.
 - **Floorplan**: the region guides hold weakly, and the area under the notch
-  is lightly used (34% cell density after placement, against 46% over all
-  rows). A placement trial at a density of 0.54 (run 18) filled it to 44%
+  is lightly used (32.3% cell density after placement in run 20, against
+  46.4% over all rows). A placement trial at a density of 0.54 (run 18) filled it to 44%
   but raised the clock insertion by 9.9 ps on estimates, beyond the limit,
   so it was not routed. The specification's floorplan section describes the
   placement as built, and review row R12 is closed on run 18.
@@ -111,14 +124,16 @@ What is open, and why:
   synthesized cells, within the 1.5 times that the sign-off's size check
   allows. The planned size in the specification was corrected from run 1.
 - Stacked copies: DRC, contacts, supply nets and spacing at the seam pass on
-  run 17's GDS (`make stack-check`, nearest shapes 0.981 um apart on M2);
+  run 20's GDS (`make stack-check`, 0 new markers of 64,236, nearest shapes 0.945 um apart on M2);
   LVS of a pair was not run, since the kit has no LVS deck (review row R18).
   Antennas are not judged, since the kit has no antenna rules.
 - Two mutant survivors stay listed with their reasoning (Ferrara-CCE
   Verification).
-- The region density report and the clock report's stage breakdown were
-  added after commit 7513dba, so run 17's `make signoff` did not run them;
-  they ran afterwards on its databases and pass.
+- No ECO script or metal patch of release 1.0 fell out of use: `flow/eco.tcl`
+  runs in every build, and run 20 needed no other change to its layout.
+- The lock of the testbench was lifted after release 1.0; the `lock` check
+  compared the limits file in the working checkout (3 of 3 items) but found
+  no lock beside run 20's clone, which was outside the working tree.
 
 ## Tools
 
@@ -145,29 +160,32 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make clock-report` | insertion delay and skew at SS, TT and FF on the views' parasitics |
 | `make vt-share`, `make scan-sim` | SLVT share, scan shift simulation on the final netlist |
 | `make stack-check` | DRC, contacts and spacing at the seam of two stacked copies of the final GDS |
-| `make signoff` | every stage from a clean checkout, the full `signoff run`, and the own checks; run 17 took about four hours on 8 threads from an empty build folder |
+| `make drop-check` | the drop count crossing across 1,600 core resets, with probes inside the block (Verilator) |
+| `make signoff` | every stage from a clean checkout, then the full `signoff run` and the own checks side by side; from an empty build folder at 8 threads run 20 took about three hours to the ECO, and the ECO, views, sign-off and own checks about 100 minutes more |
 
 Each stage runs again only when the content of its inputs changes.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is this commit. It was signed off by run 17, `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record` on 2026-12-23, at 8 threads, from an
-empty build folder in a fresh clone of commit 7513dba, which ended `SIGNOFF
-PASS` with every own check passing. The figures above come from that run
-(commit 7513dba) and, where marked, from scripts run on its databases at
-commit 6980bd1. Every stage input (RTL, constraints, flow scripts and
-settings, the ECO and the views' script) is the same at this commit as at
-7513dba; later commits changed documents, records, the own scripts and the
-Makefile's hand-off and report targets only, and no stage ran again.
-`signoff run signoff/ferrara_cce.toml --release` ended `SIGNOFF PASS
-ferrara_cce: 29 passed` on run 17's block at commit 6980bd1, with the
-recorded figures compared, and the pending lists are empty. `make handoff`
-and `make check-views` ran on the same block at that commit.
+Release 1.1 is this commit. Its stage inputs (RTL, constraints, flow scripts
+and settings, the ECO and the views' script) are those of commit 67afc8b,
+at which run 20's `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ended
+`SIGNOFF PASS ferrara_cce: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) with every own check passing. Later commits changed documents and
+records only. Against release 1.0 it changes:
 
-Closed in this release: the clean rebuild (run 17), the outline goal, the
-floorplan finding R12 (run 18, placement as built), the insertion
-breakdown, and the hand-off. Open items are listed above under the table.
+- the drop-count handshake under a core reset (Ferrara-CCE Specification,
+  section 8.2, and Interface Specification, section 5.5), with the testbench
+  run `drop_reset` and the own check `make drop-check`, both seen to fail on
+  release 1.0's RTL (review row R19);
+- the clock trunk, which ends without a repeater at the tree's root
+  (Ferrara-CCE Specification, section 10);
+- the ECO's setup margin (15 ps, from 5);
+- nine statements of the interface specification, the specification and the
+  integration notes corrected or completed.
+
+Release 1.0 was signed off by run 17 at commit 7513dba
+(runs/017_clean_signoff.rst). The pending row of signoff/pending stays open
+for release 1.1 (above).
 
 ## Hand-off
 
@@ -184,7 +202,7 @@ chip uses it.
 The specification and the interface specification go with the views in
 `doc/` of the folder. The reference model (`model/cce_model.py`), its
 vector writer (`model/make_cases.py`), the testbench and the vectors of its
-eleven runs (`model/tests/cases`) are in `model/`. A chip-level test runs the
+twelve runs (`model/tests/cases`) are in `model/`. A chip-level test runs the
 model's vectors against the block's netlist by compiling
 `ferrara_cce_tb.v` with `ferrara_cce.v`, the SRAM and clock gate models in
 `model/models` and `model/cells`, and the kit's standard-cell models, and
