@@ -27,7 +27,7 @@ gives the flow's own figures (setup at SS, hold at FF).
    ========================  =====================  =====================
    Stage                     Run 17                 Run 20
    ========================  =====================  =====================
-   synthesis to placement    110,807 cells, 13 min  111,070 cells, 14 min
+   synthesis to placement    110,807 cells, 13 min  111,064 cells, 14 min
    tree stage                setup +0.51 ps, hold   setup +0.67 ps, hold
                              +4.31 ps               -18.32 ps (RSZ-0064),
                                                     10,330 hold buffers,

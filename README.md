@@ -16,9 +16,10 @@ setup in the final report, so the ECO's setup margin was raised (commit
 67afc8b), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit
 67afc8b in the same folder found synthesis to the finishing stage up to date
 by content, ran the ECO and the views again, and ran the full sign-off and
-every own check side by side. It ended `SIGNOFF PASS ferrara_cce: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record). The table below gives its
-figures. Release 1.1 does not reach the 320 ps of clock insertion that was
-sought for it (open items below).
+every own check side by side. It ended `SIGNOFF PASS ferrara_cce: 27 passed`
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults, record).
+The table below gives its figures. Release 1.1 does not reach the 320 ps of
+clock insertion that was sought for it (open items below).
 
 ![Routed block of run 20 (M4 and M6)](runs/pictures/route_run20.png)
 
@@ -29,8 +30,8 @@ report, a review or a failing test. At that commit synthesis gave 110,807
 standard cells and 22,149.8 um2 of cell area, of which the six SRAM macros
 are 8,426.9 um2 (run 11). The one change since, the drop-count handshake
 under a core reset (commit 7ea0a70, after the testbench run `drop_reset`
-and the own check `make drop-check` failed on it), gives 111,070 cells and
-22,181.0 um2 (run 20). The outline stays that of the freeze. The 54%
+and the own check `make drop-check` failed on it), gives 111,064 standard
+cells and 22,181.0 um2 (run 20). The outline stays that of the freeze. The 54%
 starting utilization gives the L outline:
 
 | Figure | Value |
@@ -82,7 +83,7 @@ figure below comes from its `make signoff`, sign-off and own checks.
 | Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers of 64,236, 0 contacts, 0 shorts, nearest shapes 0.945 um (M2) | `make stack-check`, run 20 |
 | Outline, fixed at RTL freeze | die area 50,745 to 50,760 um2 | 50,753 um2 (318.60 x 159.30 um) | sign-off goals, run 20, 67afc8b |
 | Cell density by floorplan region | record | 46.4% over all rows after placement, 32.3% under the notch; 51.1% and 37.4% on the final block | `make region-density`, `make region-density-final`, run 20 |
-| Continuous integration time | 20 minutes | measured at the release commit (below) | CI |
+| Continuous integration time | 20 minutes | 16.9 minutes with 12 threads in a fresh clone with an empty HOME, beside a 3-thread sign-off run (4ec3e25) | CI |
 
 What is open, and why:
 
@@ -182,6 +183,15 @@ records only. Against release 1.0 it changes:
 - the ECO's setup margin (15 ps, from 5);
 - nine statements of the interface specification, the specification and the
   integration notes corrected or completed.
+
+`make handoff` wrote the hand-off folder from run 20's views at commit
+4ec3e25, whose stage inputs are those of 67afc8b. `signoff run
+signoff/ferrara_cce.toml --release` was started on the same block at
+4ec3e25 at 3 threads and had not ended when this commit was made. The items
+it had passed by then were design, bench, coverage, mutants, crossings, rtl,
+lvs, power and the structure and placement groups. Its verdict is not
+claimed here, and `make check-views` ran only inside run 20's `make
+signoff`.
 
 Release 1.0 was signed off by run 17 at commit 7513dba
 (runs/017_clean_signoff.rst). The pending row of signoff/pending stays open
