@@ -187,9 +187,9 @@ records only. Against release 1.0 it changes:
 `make handoff` wrote the hand-off folder from run 20's views at commit
 4ec3e25, whose stage inputs are those of 67afc8b. `signoff run
 signoff/ferrara_cce.toml --release` was started on the same block at
-4ec3e25 at 3 threads and had not ended when this commit was made. The items
-it had passed by then were design, bench, coverage, mutants, crossings, rtl,
-lvs, power and the structure and placement groups. Its verdict is not
+4ec3e25 at 3 threads and had not ended when this commit was made. The checks
+it had passed by then were size, design, placement, structure, grid, equiv,
+bench, crossings, coverage, lvs, rtl and power. Its verdict is not
 claimed here, and `make check-views` ran only inside run 20's `make
 signoff`.
 
