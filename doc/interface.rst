@@ -13,6 +13,12 @@ Every input except the clocks, resets and scan controls is captured in a
 register, and every output is driven by a register. The ports are listed in
 the table below.
 
+The two clocks are asynchronous. A figure given at the rated clocks holds
+with each clock within 0.3% of its rated frequency and at any phase between
+them, so that two ``apb_pclk`` periods may be a little longer or shorter
+than nine ``clk`` periods, and with either outcome of a synchronizer whose
+input changes at its clock's edge.
+
 .. table:: Ports
 
    ===============  ===  =====  ====  ==============================================
@@ -118,7 +124,7 @@ The core stops accepting ACKs within 8 ``clk`` cycles after it sees the commit
 request, which follows a COMMIT write by at most 3 ``pclk`` and 3 ``clk``
 cycles. Whether an ACK offered in that interval is taken before or after the
 load is free. At the rated clocks a commit holds ``ack_ready`` at 0 for at
-most 65 consecutive ``clk`` cycles, or 67 where a FLOW_CLEAR that waited for
+most 67 consecutive ``clk`` cycles, or 69 where a FLOW_CLEAR that waited for
 the commit takes the first slot after it.
 
 5. APB Interface
@@ -219,6 +225,11 @@ until core ready rises again after the reset, and the count then starts from
 The two resets are independent. Each is synchronized into its own domain and
 is active at the core or APB registers from the second rising edge of its
 clock after the reset pin falls until the second rising edge after it rises.
+Edge counts from a change of a reset pin take the change to be sampled by the
+first rising edge of the pin's clock after it. A change at an edge, or just
+before it within the synchronizer's setup time, may be sampled by that edge or
+the next one, and a count of edges of the pin's own clock from that change can
+then be one lower or higher.
 The APB port stays in reset two ``pclk`` cycles longer, until its
 configuration registers have left reset (Ferrara-CCE Specification, section
 8.3). An access whose response is already under way when ``apb_presetn``
@@ -241,11 +252,15 @@ rising edge after ``apb_presetn`` rises.
                                All flows become unseen. The sweep takes 256 slots, then
                                the configuration registers are loaded, core ready rises
                                and ``ack_ready`` follows 16 cycles later. At the rated
-                               clocks ``ack_ready`` first rises at the later of the 545th
-                               to 549th rising edge of ``clk`` after ``rst_n`` rises and
-                               the 39th to 43rd after ``apb_presetn`` rises. A FLOW_CLEAR
-                               seen before then can take the first slot, which delays it
-                               by two cycles. DROP_COUNT is 0.
+                               clocks ``ack_ready`` first rises at the 543rd to 549th
+                               rising edge of ``clk`` after ``rst_n`` rises, or, where an
+                               APB reset holds up the boot's load, at the 37th to 44th
+                               after ``apb_presetn`` rises, if that is later. An APB
+                               reset that begins after core ready has risen does not
+                               delay it. A FLOW_CLEAR seen before then can take the
+                               first slot, which delays it by two cycles, and a COMMIT
+                               that starts a commit before then delays it until that
+                               commit's load has completed. DROP_COUNT is 0.
                                The APB registers keep their values. A pending COMMIT or
                                FLOW_CLEAR completes at once.
    ``apb_presetn`` alone       The APB registers return to their reset values. An access
