@@ -165,12 +165,14 @@ foreach port [get_ports {scan_out[*]}] {
 puts "eco: $scan_repeaters repeaters on the scan outputs"
 
 # Clock gates with a slow output edge
-# The clock pin slew limit is 60 ps at the typical corner, and the sign-off
-# of run 11 found 78 register clock pins up to 65.7 ps, behind clock gate
-# copies with the most registers. The worst pin had 93.3 ps at SS, so the
-# typical limit is about 85 ps at SS; a copy whose output slew at SS exceeds
-# 80 ps is made an ICGx3.
-set slew_limit_ss [setting GATE_SLEW_LIMIT_SS_PS 80]
+# The clock pin slew limit is 60 ps at the typical corner, and release 1.1
+# seeks 55 ps. The worst register clock pins sit behind the clock gate copies
+# with the most registers. On the routed block of run 20 a pin's slew at TT
+# was 0.72 times its slew at SS (53.0 ps for 74.0 ps, SPEF of the final
+# block), so 55 ps at TT is about 77 ps at SS. A copy whose output slew at SS
+# exceeds 72 ps is made an ICGx3, which left at most 51.9 ps at TT there
+# (80 ps, the threshold of runs 11 to 20, left 59.24 ps).
+set slew_limit_ss [setting GATE_SLEW_LIMIT_SS_PS 72]
 set gate_upsized 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_SL"} {
