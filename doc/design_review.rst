@@ -109,7 +109,7 @@ says which run showed it.
      - A clock trunk at the platform's clock RC costs about 382 ps to the output register.
      - Trunk on M6 and M7 with a non-default rule, and a latency budget per level.
      - clock report at SS
-     - closed, narrowly: 348.6 ps at SS on the routed and repaired blocks of runs 16 and 17 (345.7 ps in run 14, 348.6 ps in run 13, 348.4 ps in run 11, 345.5 ps after its ECO, run 11a) (latest late arrival with the 5% derate; 323.3 ps in run 11 as the mean of early and late arrival), against 350 ps. On run 10's placement estimates the latest path took about 119 ps to the tree root (pin and trunk), 128 ps in four tree levels, 45 ps in the leaf buffer and 41 ps in the clock gate
+     - closed: 331.9 ps at SS on the routed and repaired block of run 21 (333.6 ps in run 20, whose trunk lost its last repeater); earlier, narrowly, 348.6 ps at SS on the routed and repaired blocks of runs 16 and 17 (345.7 ps in run 14, 348.6 ps in run 13, 348.4 ps in run 11, 345.5 ps after its ECO, run 11a) (latest late arrival with the 5% derate; 323.3 ps in run 11 as the mean of early and late arrival), against 350 ps. On run 10's placement estimates the latest path took about 119 ps to the tree root (pin and trunk), 128 ps in four tree levels, 45 ps in the leaf buffer and 41 ps in the clock gate
    * - R15
      - serious
      - QUEUE_RECIP in Q0.16 is 0 for any round trip above 2.6 us at 200G, so queues add nothing to u.

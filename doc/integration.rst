@@ -13,9 +13,8 @@ macros. The core clock ``clk`` runs at 900 MHz (1.111 ns) and the APB clock
 ``apb_pclk`` (``pclk`` in the constraints) at 200 MHz, asynchronous to
 ``clk``. The NIC holds four copies of the block in one column.
 
-The figures below are those of run 20, which signed off release 1.1, and
-each names its run. Run 20 built every stage from an empty build folder and
-repeated the ECO and later stages once with a larger setup margin.
+The figures below are those of run 21, which signed off release 1.2, and
+each names its run. Run 21 built every stage from an empty build folder.
 
 1. Placement on the Chip
 ========================
@@ -61,7 +60,7 @@ Specification, section 9.1). Two copies therefore face each other with VSS
 rails 1.08 um apart and share none.
 
 The nearest shape of each kind to the north and south edges is listed below
-(routed blocks of runs 17 and 20, whose floorplan and grid scripts are the
+(routed blocks of runs 17, 20 and 21, whose floorplan and grid scripts are the
 same).
 
 .. table:: Clearance at the north and south edges
@@ -77,10 +76,10 @@ same).
    ==========================  ============  ============
 
 The seam of two copies stacked in this way was checked with ``make
-stack-check`` on the GDS of run 20. In a 6 um window over the seam, the kit's
-DRC deck found 64,236 markers in the pair and none that a copy alone does not
+stack-check`` on the GDS of run 21. In a 6 um window over the seam, the kit's
+DRC deck found 64,248 markers in the pair and none that a copy alone does not
 have. No shape of one copy touches a connected shape of the other, and no
-net joins the copies or VDD to VSS. The nearest shapes of the two copies are 0.981 um
+net joins the copies or VDD to VSS. The nearest shapes of the two copies are 0.945 um
 apart (M2), and every layer clears its spacing rule. The column has three
 such seams, all alike, because the copies are identical.
 
@@ -152,7 +151,7 @@ The corners are listed below.
    FF      0.77 V     0 C
    ======  =========  ===========
 
-The netlist is written without filler, decap and tap cells. In run 20 it
+The netlist is written without filler, decap and tap cells. In run 21 it
 holds 13,972 scan flip-flops, one lockup latch, 1,171 clock gates and the six
 SRAM macros. The GDS holds the routed block, but its ``fakeram_256x128`` cell
 is empty, because the kit gives the macro as an abstract only.
@@ -270,7 +269,7 @@ builds them.
 
 The pair gap is the space between the VDD and the VSS strap of a pair. The
 M8 straps run west to east inside the block and lie under the LEF's M8
-obstruction. In runs 17 and 20 they are centred at y = 4.54 + 21.6k um (VSS) and
+obstruction. In runs 17, 20 and 21 they are centred at y = 4.54 + 21.6k um (VSS) and
 6.54 + 21.6k um (VDD), k = 0 to 7. The five pairs up to y = 92.94 um run from
 x = 2.808 um (VSS) or 3.480 um (VDD) to 316.552 or 317.224 um, and the three
 pairs above end at x = 200.28 or 202.28 um, west of the notch.
@@ -282,7 +281,7 @@ VDD and VSS are 15 M9 straps each, running south to north, 1.6 um wide and
 21.6 um apart, in pairs with VSS to the west and 0.4 um between the two.
 Every strap starts at y = 0.531 um. The ten pairs west of the notch end at
 y = 158.769 um, and the five pairs under the notch end at y = 94.580 um. The
-straps of the LEFs of runs 17 and 20 are listed below (x in um).
+straps of the LEFs of runs 17, 20 and 21 are listed below (x in um).
 
 .. table:: M9 supply straps
 
@@ -331,24 +330,24 @@ delay from the pin is limited to 350 ps and the skew over all sinks, SRAM
 clock pins included, to 80 ps, at every corner and for both clocks
 (Ferrara-CCE Specification, section 10).
 
-The figures below were given by ``make clock-report`` in run 20, on the
+The figures below were given by ``make clock-report`` in run 21, on the
 parasitics of the views. Insertion is the latest late arrival at a sink,
 with the 5% derate and the input driver of the constraints. Skew is the
 spread of the sinks' mean arrivals. ``clk`` has 12,979 sinks, six of them
 SRAM clock pins, and ``apb_pclk`` has 1,000.
 
-.. table:: Clock insertion and skew, run 20 (ps)
+.. table:: Clock insertion and skew, run 21 (ps)
 
    ======  =============  ========  ==============  =========
    Corner  clk insertion  clk skew  pclk insertion  pclk skew
    ======  =============  ========  ==============  =========
-   SS      333.6          41.4      204.0           25.9
-   TT      261.8          34.2      158.4           22.6
-   FF      223.9          31.2      134.2           20.7
+   SS      331.9          42.8      205.0           26.1
+   TT      262.0          35.7      159.3           22.7
+   FF      225.0          32.6      135.0           20.9
    ======  =============  ========  ==============  =========
 
-The insertion of ``clk`` at SS meets its limit by 16.4 ps. The sign-off of
-run 20 gives 16.8 ps of skew among the port registers of ``clk`` at SS
+The insertion of ``clk`` at SS meets its limit by 18.1 ps. The sign-off of
+run 21 gives 17.3 ps of skew among the port registers of ``clk`` at SS
 (limit 55.6 ps).
 
 5.2 Insertion in the models
@@ -359,8 +358,8 @@ and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, so that the
 chip's timing tool sees the latency of the block's tree. The models are
 written without source latency and without the input driver of the
 constraints, and the chip's tool adds the delay of its own driver and net.
-At SS the rising-edge arcs of ``clk`` are 243.7 ps (min) and 298.8 ps (max)
-in run 20, and ``make check-views`` found them equal to the routed block.
+At SS the rising-edge arcs of ``clk`` are 243.7 ps (min) and 297.1 ps (max)
+in run 21, and ``make check-views`` found them equal to the routed block.
 
 5.3 Matching copies
 -------------------
@@ -445,14 +444,14 @@ model holds the early delays, output slews and pin capacitances, and is
 otherwise the same as the late model. The largest shift of a table from the
 late model to the early one is given below.
 
-.. table:: Largest late-to-early shift, run 20
+.. table:: Largest late-to-early shift, run 21
 
    ======  ==========
    Corner  Shift
    ======  ==========
    SS      27.5 ps
-   TT      19.7 ps
-   FF      15.1 ps
+   TT      19.5 ps
+   FF      15.0 ps
    ======  ==========
 
 The early model must be read as the minimum library of its corner
@@ -484,17 +483,17 @@ it.
 ``make check-views`` times the routed block and each model in a harness of
 its own with the same port constraints, the early model read as the minimum
 library, and compares every port's worst setup and hold slack and each
-clock's insertion delay. The limit is 10 ps. The results of run 20 are
+clock's insertion delay. The limit is 10 ps. The results of run 21 are
 given below.
 
-.. table:: Models against the routed block, run 20
+.. table:: Models against the routed block, run 21
 
    ======  ===================  ===================  ==================
    Corner  Figures, func        Figures, shift       Largest difference
    ======  ===================  ===================  ==================
-   SS      1,024                1,036                0.6 ps
-   TT      1,024                1,036                0.6 ps
-   FF      1,024                1,036                0.6 ps
+   SS      1,024                1,036                0.7 ps
+   TT      1,024                1,036                0.7 ps
+   FF      1,024                1,036                0.7 ps
    ======  ===================  ===================  ==================
 
 The SRAM macros have one typical timing view, which serves every corner with
@@ -507,13 +506,13 @@ are therefore estimates at SS and FF.
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per rail, measured from its M9 pins with each SRAM macro counted as active at
 3 mW. The chip's drop from its bumps to those pins adds to it and must be
-budgeted at the chip level. The sign-off analysis of run 20 is static, at
+budgeted at the chip level. The sign-off analysis of run 21 is static, at
 0.70 V, and holds each net at its supply over all 15 of its M9 pin shapes, so
 its figure holds only with every strap connected.
 
-The power and IR-drop figures of run 20 are listed below.
+The power and IR-drop figures of run 21 are listed below.
 
-.. table:: Power and IR drop, run 20
+.. table:: Power and IR drop, run 21
 
    =================================  ===============================  =========
    Figure                             Value                            Limit
@@ -526,8 +525,10 @@ The power and IR-drop figures of run 20 are listed below.
 The workload is the testbench's ``workload`` run, 640 ACKs at full rate over
 96 flows. The six SRAM macros are counted at 3 mW each, and the activity
 comes from a simulation without cell delays, so glitch power is not
-included. The recorded sign-off figures of run 20 give the total alone
-(55.88 mW), with no breakdown by unit, clock or kind of power.
+included. The sign-off report of run 21 divides the 55.88 mW into 33.39 mW
+in the SRAM macros (their Liberty view and the 3 mW each), 9.88 mW in
+combinational cells, 6.76 mW in the clock tree and 5.84 mW in sequential
+cells, and gives 1.19 mW of leakage.
 
 9. Scan
 =======
@@ -535,9 +536,9 @@ included. The recorded sign-off figures of run 20 give the total alone
 Every flip-flop of both domains is a scan flip-flop (SDFH), stitched by
 location into eight chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched one clock domain after the other,
-so only one chain changes clock. The chains of run 20 are listed below.
+so only one chain changes clock. The chains of run 21 are listed below.
 
-.. table:: Scan chains, run 20
+.. table:: Scan chains, run 21
 
    =====  ======  ==========================================
    Chain  Stages  Clock
@@ -567,7 +568,7 @@ same waveform and time the lockup latch and the scan ports against both, so
 the block's shift timing assumes their edges are aligned at its pins. Every
 port is budgeted at 4.0 ns of input and output delay in this mode, 40% of the
 10 ns tester period. ``scan_en`` is also the test enable of every clock gate,
-and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 20 the
+and with ``scan_mode`` at 1 the SRAM chip enables are held low. In run 21 the
 scan shift simulation (``make scan-sim``) shifted a pattern through all
 eight chains of the final netlist, 13,972 stages in 3,510 cycles at 10 ns,
 and it passes. No test patterns come with the hand-off, and no fault coverage
@@ -627,11 +628,11 @@ bench in place of the RTL, together with three kinds of model:
   repository's ``scripts/scan_shift_sim.py`` builds them with Yosys from the
   kit's TT Liberty for its own runs.
 
-The sign-off of run 20 ran the twelve runs on the synthesized and the final
+The sign-off of run 21 ran the twelve runs on the synthesized and the final
 netlists, and all 24 pass. These runs check the netlist's function and not
 its timing, because the bench has no SDF annotation. ``scripts/xcheck_reset.py
 --netlist <file>`` runs the four-state reset check on a netlist in place of
-the RTL. In run 20 it ran on the RTL.
+the RTL. In run 21 it ran on the RTL.
 
 11. Not Checked
 ===============
@@ -645,19 +646,19 @@ given.
    Item                          Extent and reason
    ============================  ==============================================================
    LVS of two stacked copies     not run, because the kit has no LVS deck. The seam check of
-                                 run 20 covers DRC, contacts, supply shorts and spacing at the
+                                 run 21 covers DRC, contacts, supply shorts and spacing at the
                                  seam (section 1.2).
    LVS of the block              no device was extracted, because the kit has no LVS deck. The
-                                 sign-off of run 20 traced the GDS's metal and vias to the
+                                 sign-off of run 21 traced the GDS's metal and vias to the
                                  cells' pins.
    antennas                      not judged, because the ASAP7 kit has no antenna rules
    SRAM macros                   no layout in the GDS, so DRC, LVS and the seam check do not
                                  see inside them. Their outlines were measured at the seam
-                                 instead, 1.057 um apart (run 20). Their timing view is
+                                 instead, 1.057 um apart (run 21). Their timing view is
                                  typical only (section 7.3).
-   DRC of the block              the sign-off of run 20 ran the kit's deck on 103 of the die's
+   DRC of the block              the sign-off of run 21 ran the kit's deck on 103 of the die's
                                  512 windows, and does not judge the 20 rules that stock
-                                 blocks break too (59,679 markers)
+                                 blocks break too (59,795 markers)
    other neighbours              the seam check covers the north and south edges of two copies
                                  only. The notch and the west and east edges were not checked
                                  against the blocks placed there.
@@ -666,7 +667,7 @@ given.
    equivalence in scan           the final netlist was compared with the RTL with ``scan_en``
                                  and ``scan_mode`` at 0 only, and ``scan_out`` was not
                                  compared. Two of 42,878 compare points rest on 20,000 random
-                                 cycles (run 20).
+                                 cycles (run 21).
    glitch power                  not included in the power figure (section 8)
    test gaps                     the wrap of DROP_COUNT, FLOWS other than 512 and the scan
                                  outputs in functional use are not tested (Ferrara-CCE

@@ -42,6 +42,8 @@ figure that the run's stage does not give.
    20   7ea0a70     final    -3.11        -0.003     +0.29      0         --        54%   111,064     020_release_1_1.rst
    20a  7ea0a70     eco      -0.76        -0.001     +11.68     0         --        54%   111,064     020_release_1_1.rst
    20b  67afc8b     eco      +12.98       0          +7.07      0         0         54%   111,064     020_release_1_1.rst
+   21   602a8a3     final    -3.11        -0.003     +0.29      0         --        54%   111,064     021_release_1_2.rst
+   21a  9760bc7     eco      +16.16       0          +12.06     0         0         54%   111,064     021_release_1_2.rst
    ===  ==========  =======  ===========  =========  =========  ========  ========  ====  ==========  =========================
 
 Run 16 starts from run 15's routed block, so it has an ECO row only. Run 17
@@ -57,6 +59,11 @@ Run 20 rebuilt every stage from an empty build folder at 7ea0a70; its ECO
 (20a) ended 0.76 ps short of setup in the final report, and the ECO and later
 stages ran again with a 15 ps setup margin at 67afc8b (20b), which the
 sign-off passed. Its trial H is recorded with it.
+Run 21 rebuilt every stage from an empty build folder. It began at 602a8a3,
+and its clone moved to 9760bc7 during global routing; the two differ only in
+the ECO's clock gate threshold and a document, which no earlier stage reads.
+Up to the final report it repeats run 20's figures; its ECO (21a) was signed
+off.
 Overflow at placement is the global placer's routing estimate; from run 7 on
 it is the global router's. Cells are standard cells without fill, taps or
 macros, at synthesis from run 11 on. DRC counts the sign-off's judged markers
