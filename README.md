@@ -88,7 +88,7 @@ release run's report of the same build.
 | Stacked copies, seam of two copies | no new DRC marker, contact or supply short | 0 new markers of 64,248, 0 contacts, 0 shorts, nearest shapes 0.945 um (M2) | `make stack-check`, run 21 |
 | Outline, fixed at RTL freeze | die area 50,745 to 50,760 um2 | 50,753 um2 (318.60 x 159.30 um) | sign-off goals, run 21, 9760bc7 |
 | Cell density by floorplan region | record | 46.4% over all rows after placement, 32.3% under the notch; 51.1% and 37.5% on the final block | `make region-density`, `make region-density-final`, run 21 |
-| Continuous integration time | 20 minutes | 16.0 minutes with 4 threads in a fresh clone with an empty HOME, beside run 21's 8-thread flow (9760bc7) | CI |
+| Continuous integration time | 20 minutes | 16.0 minutes with 4 threads in a fresh clone with an empty HOME, beside run 21's 8-thread flow (9760bc7); 22.0 minutes with 12 threads alone at 84c91de, every step about 1.5 times slower than in the first run, synthesis included, so the 20 minutes are not held on every run | CI |
 
 What is open, and why:
 
@@ -187,8 +187,10 @@ signoff/ferrara_cce.toml --release -j 12` then ran on the same build at
 commit 6fb539b, which adds the recorded figures, and ended `SIGNOFF PASS
 ferrara_cce: 29 passed` (not applicable: frozen, antenna, rebuilt, levels,
 faults) in 42 minutes (runs/021/signoff_release.txt). `make check-views`
-ran inside run 21's `make signoff`. Later commits change documents and
-records only. Against release 1.1 it changes:
+ran inside run 21's `make signoff`, and `make handoff` wrote the hand-off
+folder from run 21's views at commit 84c91de, which holds this release's
+documents. Later commits change documents and records only. Against
+release 1.1 it changes:
 
 - the ECO's clock gate sizing: a gate copy whose output slew at SS exceeds
   72 ps, down from 80, is made an ICGx3, which brings the clock pin slew at
